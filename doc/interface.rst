@@ -1,0 +1,239 @@
+Schorl-OFE interface
+====================
+
+Schorl-OFE has three interfaces besides its clocks, resets and test pins: an AXI4-Lite subordinate for its
+registers, an AXI4 manager through which it reads the image pyramids and writes the flow fields, and a level
+interrupt. This page gives everything that can be seen at those ports, so that a testbench can be written from it.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Clock
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     -
+     - Core clock, 842 ps
+   * - ``cfg_clk``
+     - in
+     - 1
+     -
+     - Configuration clock, ``clk`` divided by two, rising edges aligned with every second rising edge of ``clk``
+   * - ``rst_n``
+     - in
+     - 1
+     - asynchronous
+     - Core reset, active low; also ARESETn of the AXI4 port
+   * - ``cfg_rst_n``
+     - in
+     - 1
+     - asynchronous
+     - Configuration reset, active low; also ARESETn of the AXI4-Lite port
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - 1 in scan test; bypasses the reset synchronizers
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - Scan shift enable; 0 in functional operation
+   * - ``scan_in``
+     - in
+     - 16
+     -
+     - Scan chain inputs, chains 0 to 14 on ``clk`` and chain 15 on ``cfg_clk``
+   * - ``scan_out``
+     - out
+     - 16
+     -
+     - Scan chain outputs
+   * - ``irq``
+     - out
+     - 1
+     - ``cfg_clk``
+     - Interrupt, active-high level
+   * - ``m_axi_*``
+     - 
+     - 
+     - ``clk``
+     - AXI4 manager: AW (``awid[3:0]``, ``awaddr[39:0]``, ``awlen[7:0]``, ``awvalid``, ``awready``),
+       W (``wdata[127:0]``, ``wstrb[15:0]``, ``wlast``, ``wvalid``, ``wready``), B (``bid[3:0]``, ``bresp[1:0]``,
+       ``bvalid``, ``bready``), AR (``arid[3:0]``, ``araddr[39:0]``, ``arlen[7:0]``, ``arvalid``, ``arready``),
+       R (``rid[3:0]``, ``rdata[127:0]``, ``rresp[1:0]``, ``rlast``, ``rvalid``, ``rready``)
+   * - ``s_axil_*``
+     - 
+     - 
+     - ``cfg_clk``
+     - AXI4-Lite subordinate: AW (``awaddr[11:0]``, ``awvalid``, ``awready``), W (``wdata[31:0]``, ``wstrb[3:0]``,
+       ``wvalid``, ``wready``), B (``bresp[1:0]``, ``bvalid``, ``bready``), AR (``araddr[11:0]``, ``arvalid``,
+       ``arready``), R (``rdata[31:0]``, ``rresp[1:0]``, ``rvalid``, ``rready``)
+
+The AXI4 port has no AxSIZE, AxBURST, AxCACHE, AxPROT or AxLOCK signal. Every burst is an INCR burst of 16-byte
+beats, which are the protocol's defaults, and every beat address is a multiple of 16. The AXI4-Lite port has no
+AxPROT.
+
+Every input and output of both AXI ports is registered at the block's boundary. A channel's ready is never derived
+combinationally from an input, and a response comes one cycle or more after the request that caused it.
+
+Registers
+---------
+
+Registers are 32 bits wide at word addresses. Writes honour ``wstrb`` byte by byte. A read or write of an address
+that is not listed gets an SLVERR response and has no effect. Bits that are not listed read as 0 and ignore writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ``CTRL``
+     - RW
+     - 0
+     - bit 0 ``START`` (write 1 to start a job; reads 0), bit 1 ``STOP`` (write 1 to request a stop; reads 0),
+       bits 11:8 ``AXI_ID`` (the ID of every AXI4 request)
+   * - 0x004
+     - ``STATUS``
+     - RO / W1C
+     - 0x8
+     - bit 0 ``BUSY`` (RO), bit 1 ``DONE`` (W1C), bit 2 ``ERROR`` (W1C), bit 3 ``IDLE`` (RO),
+       bit 4 ``RD_ERR`` (RO), bit 5 ``WR_ERR`` (RO)
+   * - 0x008
+     - ``IRQ_EN``
+     - RW
+     - 0
+     - bit 0 done, bit 1 error
+   * - 0x00C
+     - ``IMG_SIZE``
+     - RW
+     - 0
+     - bits 11:0 ``W1``, bits 27:16 ``H1`` (level 1 width and height in pixels)
+   * - 0x010
+     - ``ADDR_HI``
+     - RW
+     - 0
+     - bits 7:0: address bits 39:32 of every buffer
+   * - 0x014
+     - ``SEAM_BASE``
+     - RW
+     - 0
+     - bits 31:4: base of the seam buffer (bits 3:0 read as 0)
+   * - 0x018
+     - ``CLAMP_COUNT``
+     - RO
+     - 0
+     - bits 15:0: patches of the last job that had a clamped read, saturating at 65,535
+   * - 0x040 + 0x20 (l - 1)
+     - ``REF_BASE_l``
+     - RW
+     - 0
+     - bits 31:4: base of level ``l``'s reference image
+   * - 0x044 + 0x20 (l - 1)
+     - ``TGT_BASE_l``
+     - RW
+     - 0
+     - bits 31:4: base of level ``l``'s target image
+   * - 0x048 + 0x20 (l - 1)
+     - ``FLOW_BASE_l``
+     - RW
+     - 0
+     - bits 31:4: base of level ``l``'s flow field
+   * - 0x04C + 0x20 (l - 1)
+     - ``STRIDE_l``
+     - RW
+     - 0
+     - bits 15:0 image stride, bits 31:16 flow stride, in bytes (bits 3:0 and 19:16 read as 0)
+
+``l`` runs from 1 to 4, so the level registers fill 0x040 to 0x0AC. Each buffer address is ``ADDR_HI`` joined with
+the 32-bit base as bits 39:32, plus the offset within the buffer, added over all 40 bits.
+
+Memory buffers
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Buffer
+     - Address of an element
+     - Size
+   * - Reference and target images of level ``l``
+     - ``base + y * image_stride + x``, one byte a pixel
+     - ``H(l)`` lines
+   * - Flow field of level ``l``
+     - ``base + y * flow_stride + 4 x``, ``u`` in bits 15:0 and ``v`` in bits 31:16
+     - ``H(l)`` lines
+   * - Seam buffer
+     - ``SEAM_BASE + 64 tx + 8 j``: ``u``, ``v``, weight and 0, 16 bits each
+     - ``64 TX(1)`` bytes
+
+The image stride must be at least ``W(l)`` and the flow stride at least ``4 W(l)``. The engine reads only whole
+16-byte words and may read up to 15 bytes past the end of an image line. It writes nothing outside the flow fields
+and the seam buffer, and within a flow field it writes only the pixels inside the image (the byte strobes of a beat
+are cleared for pixels outside it). The seam buffer holds the last patch row of each tile of the current tile row,
+which the tile below reads back. Its contents are scratch, defined only while a job runs.
+
+A burst never crosses a 4 KB boundary. Reads use up to 64 outstanding bursts, all with the ID ``AXI_ID``; writes use
+the same ID. The engine issues a read of the flow field of level ``l + 1`` only after every write of that level has
+received its response.
+
+Job
+---
+
+A job processes levels 4 to 1 of one frame pair. Software writes the size, address and stride registers, then
+writes 1 to ``CTRL.START``. At that point the engine copies every job register into the core, so that later register
+writes do not affect the running job. ``BUSY`` rises, ``IDLE``, ``DONE``, ``ERROR``, ``RD_ERR``, ``WR_ERR`` and
+``CLAMP_COUNT`` clear. When the last write response of level 1 has arrived, ``BUSY`` falls and ``DONE`` and ``IDLE``
+rise. The 32 tiles of an image 1920 pixels wide take about 2,100 core cycles each with an 8-lane engine.
+
+``IDLE`` is 1 when no job runs and no AXI4 burst is outstanding. The interrupt is
+``irq = (DONE and IRQ_EN[0]) or (ERROR and IRQ_EN[1])``, a level that stays high until software clears the status
+bit or the enable.
+
+Requests that meet
+~~~~~~~~~~~~~~~~~~
+
+- ``START`` while ``BUSY`` is 1 is ignored, and the running job goes on unchanged.
+- A register write while ``BUSY`` is 1 takes effect in the register at once, and is used by the next job only.
+- ``STOP`` while a job runs ends issue of new bursts. The engine keeps ``rready`` and ``bready`` high, completes any
+  write burst already started with its strobes cleared, and waits for every outstanding response. Then ``BUSY``
+  falls and ``IDLE`` rises, with neither ``DONE`` nor ``ERROR`` set. ``STOP`` while no job runs has no effect.
+- An SLVERR or DECERR response, or a response with an ID other than ``AXI_ID``, stops the job in the same way as
+  ``STOP``. Once nothing is outstanding, ``ERROR`` and ``RD_ERR`` or ``WR_ERR`` (for the channel that saw it) rise,
+  ``BUSY`` falls and ``IDLE`` rises. A second error during the drain changes nothing more.
+- ``DONE`` or ``ERROR`` being cleared by a W1C write in the same cycle as the core sets it: the new event wins, and
+  the bit stays set.
+- ``START`` and a W1C write in one write: the write clears the bits first, and then the job starts (which clears them
+  anyway).
+- The seam buffer entry of a tile column is written by a tile and read by the tile below it. The engine issues the
+  read only after the write's response has arrived.
+
+Resets
+------
+
+Each reset is asserted asynchronously and released through a two-flop synchronizer in its own domain. While a
+domain is in reset, its port accepts and offers nothing: every ``valid`` and ``ready`` output of the port is 0 from
+the first ``clk`` or ``cfg_clk`` edge of the reset on. An access in the first cycle after the reset is released
+(after the synchronizer, two cycles of its clock after the pin rises) is accepted normally.
+
+``cfg_rst_n`` alone returns every register to its reset value and drops a transfer in progress on the AXI4-Lite
+port. A running job goes on from the copy taken at ``START``, and its ``BUSY``, ``DONE`` and ``ERROR`` status is kept
+in the core, so it is seen again in ``STATUS`` after the reset, and ``irq`` follows once ``IRQ_EN`` is written again.
+
+``rst_n`` alone abandons the job and leaves the registers unchanged. ``BUSY``, ``DONE`` and ``ERROR`` clear and ``IDLE``
+rises. Because AXI4 has no abort, the memory side of the AXI4 port must be reset together with ``rst_n``, as the
+protocol's interface reset requires. If that is not possible, software first writes ``STOP``, waits for ``IDLE``, and
+only then asserts ``rst_n``. A ``START`` written while the core is in reset is lost, and ``BUSY`` stays 0.
+
+Both resets together return the block to its reset state.

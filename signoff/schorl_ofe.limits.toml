@@ -1,0 +1,82 @@
+# Schorl-OFE sign-off limits, from the specification's targets
+kind = "block"
+kit = "asap7"
+
+# planned size 52,000 placed cells; ceiling at twice that
+cells = 104000
+
+[limits]
+ir_drop_pct = 3
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+# macro power assumed for static IR drop
+[power.macro_mw]
+fakeram_256x128 = 4.0
+fakeram7_64x256 = 2.0
+fakeram_256x64 = 2.0
+fakeregfile_128x64 = 2.0
+
+# core clock, 1.188 GHz
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 0.842
+uncertainty_ns = [0.008, 0.025]
+
+# configuration clock, core clock divided by two
+[[timing.clock]]
+name = "cfg_clk"
+modes = ["func"]
+period_ns = 1.684
+uncertainty_ns = [0.008, 0.025]
+
+# scan shift, 100 MHz on both clock pins
+[[timing.clock]]
+name = "clk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.025]
+
+[[timing.clock]]
+name = "cfg_clk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.025]
+
+# drivers and loads at every pin
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+# memory ports, router adjacent
+[[timing.port]]
+name = "m_axi_*"
+modes = ["func"]
+input_ns = [0.0, 0.340]
+output_ns = [0.0, 0.340]
+
+# configuration fabric across the die
+[[timing.port]]
+name = "s_axil_*"
+modes = ["func"]
+input_ns = [0.0, 0.925]
+output_ns = [0.0, 0.925]
+
+[[timing.port]]
+name = "irq"
+modes = ["func"]
+output_ns = [0.0, 0.420]
+
+# real-time load: two 8-megapixel cameras at 30 frames per second, levels 1 to 4
+[[goal]]
+figure = "bench_tile_cycles"
+max = 7266
+
+# all nine SRAM macros present at their sizes
+[[goal]]
+figure = "macro_area_um2"
+min = 11100
