@@ -16,7 +16,7 @@ the floorplan.
 Images and levels
 -----------------
 
-You give the width and height of level 1 (``W1``, ``H1``), and the engine derives the other levels by halving with
+You give the width and height of level 1 (``W1``, ``H1``, each from 32 to 4,095 pixels), and the engine derives the other levels by halving with
 rounding up: ``W(l+1) = ceil(W(l) / 2)`` and likewise for the height. Each level has its own reference image, target
 image and flow field in memory. A pixel is one unsigned byte, stored at ``base + y * stride + x``. A flow vector is
 two signed 16-bit numbers ``u`` (across) and ``v`` (down) with 6 fraction bits, stored as one 32-bit little-endian
@@ -52,7 +52,7 @@ Reciprocal
 Both the template unit and the vote divide through one reciprocal function. For a positive integer ``d`` with
 ``p = msb(d)``, the input is normalized to 16 bits by truncation,
 ``dn = d >> (p - 15)`` when ``p`` is 15 or more and ``dn = d << (15 - p)`` otherwise, and the result is
-``q = floor(2^30 / dn)``. ``q`` lies in ``2^14 + 1 .. 2^15``, and ``1 / d`` is close to ``q * 2^-(p + 15)``. The
+``q = floor(2^30 / dn)``. ``q`` lies in ``2^14 .. 2^15``, and ``1 / d`` is close to ``q * 2^-(p + 15)``. The
 hardware computes ``q`` by restoring division, one or more quotient bits a cycle.
 
 Patches
@@ -62,8 +62,8 @@ The patches of a level form one grid of stride 4. Patch ``(I, J)`` of the level,
 ``0 .. 8 TY(l) - 1`` and patch column ``J`` in ``0 .. 8 TX(l) - 1``, covers the 8x8 pixels from
 ``(X0, Y0) = (4 J - 2, 4 I - 2)`` to ``(X0 + 7, Y0 + 7)``. Tile ``(tx, ty)`` owns the 64 patches with
 ``I = 8 ty + i`` and ``J = 8 tx + j``, for ``i`` and ``j`` in ``0 .. 7``. The patch number within the tile is
-``8 i + j``. Every pixel is covered by four patches, except the two outermost pixel lines of each image side, which
-are covered by two (one at a corner).
+``8 i + j``. A pixel is covered by four patches, except in the first two pixel lines and columns of the level and past the last
+full tile, where it is covered by two (one at a corner).
 
 Template
 ~~~~~~~~
@@ -85,10 +85,11 @@ The Hessian sums run over the 64 pixels: ``Hxx = sum gx^2``, ``Hyy = sum gy^2``,
 The inverse is kept as three signed 16-bit mantissas and one shift. With ``qd`` the reciprocal of ``det``,
 ``pd = msb(det)`` and ``k = msb(max(A, C))``, the three entries are first brought to 15 bits,
 ``A' = nsh(A, k - 14)``, ``B' = nsh(B, k - 14)``, ``C' = nsh(C, k - 14)``, where ``nsh(x, s)`` is ``rshr(x, s)`` for
-positive ``s`` and ``x * 2^-s`` otherwise. Then
+positive ``s`` and ``x * 2^-s`` otherwise. These three are kept exact (17 bits signed, since rounding can reach
+``2^15``). Then
 
 - ``m11 = rshr(C' qd, 16)``, ``m12 = rshr(-B' qd, 16)``, ``m22 = rshr(A' qd, 16)``,
-- ``sh = pd - k + 10``, which lies in ``17 .. 33``.
+- ``sh = pd - k + 10``, which lies in ``18 .. 32``.
 
 ``m11``, ``m12`` and ``m22`` lie within plus and minus ``2^14``.
 
@@ -121,11 +122,13 @@ The iteration sums over its 64 pixels ``bx = sum gx e``, ``by = sum gy e`` (28 b
 ``ea = sum abs(e)`` (18 bits unsigned). The flow update is
 
 - ``du = rshr(m11 bx + m12 by, sh)``, ``dv = rshr(m12 bx + m22 by, sh)``,
-- ``u = sat16(u - du)``, ``v = sat16(v - dv)``.
+- ``u = sat16(u - du)``, ``v = sat16(v - dv)``, where ``du`` and ``dv`` are exact (their magnitude stays below
+  ``2^14``).
 
 The factor of 8 between the scale of the residual and gradients and that of the flow is folded into ``sh``. The error
 of the patch is that of its fourth iteration, ``E = rshr(ea, 4)``, 14 bits unsigned, measured before the fourth
-update. A patch counts as clamped if any row of any of its iterations was clamped in ``x`` or ``y``.
+update. A patch counts as clamped if any row of any of its iterations was clamped in ``x`` or ``y``. Every patch of
+a tile runs and counts, including the patches of a partial tile that lie wholly outside the image.
 
 Vote
 ~~~~
@@ -137,7 +140,7 @@ weight.
 The output flow of pixel ``(x, y)`` is the weighted mean over the patches that cover it. Pixels fall into blocks of
 4x4 that share their patches: block ``(BI, BJ) = (floor((y + 2) / 4), floor((x + 2) / 4))`` is covered by the patches
 with ``I`` in ``{BI - 1, BI}`` and ``J`` in ``{BJ - 1, BJ}`` that exist on the level. With ``S = sum wt``,
-``Nu = sum wt u``, ``Nv = sum wt v``, ``ps = msb(S)`` and ``qs`` the reciprocal of ``S``:
+``Nu = sum wt u``, ``Nv = sum wt v`` (1, 2 or 4 terms), ``ps = msb(S)`` and ``qs`` the reciprocal of ``S``:
 
 - ``out_u = sat16(rshr(Nu qs, ps + 15))`` and ``out_v = sat16(rshr(Nv qs, ps + 15))``.
 
@@ -153,8 +156,168 @@ Target window
 Each tile reads the target through an active window of 96x96 pixels, placed on the mean of its 64 starting flows.
 With ``mu = rshr(sum u, 12)`` and ``mv = rshr(sum v, 12)`` (the means in whole pixels) and ``W16 = 16 ceil(W(l) / 16)``:
 
-- ``wx = clamp(16 rshr(32 tx - 32 + mu, 4), 0, max(0, W16 - 96))``,
-- ``wy = clamp(32 ty - 32 + mv, 0, max(0, H(l) - 96))``.
+- ``wx = clamp(16 rshr(32 tx - 32 + mu, 4), -16, max(-16, W16 - 80))``,
+- ``wy = clamp(32 ty - 32 + mv, -16, max(-16, H(l) - 80))``.
 
-The window starts on a whole 16-pixel word across. Warped reads are clamped to it as given under Iterations, so
-a tile searches about 29 pixels each way around the motion of the coarser level.
+The window starts on a whole 16-pixel word across. It may overhang each image edge by 16 pixels, where it holds the
+edge pixels repeated, so that the patches of the outer rows and columns, whose origins lie two pixels outside the
+image, read the same pixels as their templates do. Warped reads are clamped to the window as given under
+Iterations, so a tile searches about 29 pixels each way around the motion of the coarser level.
+
+Throughput
+----------
+
+One instance serves two cameras of 3840x2160 pixels at 30 frames per second. Level 1 is then 1920x1080, and a frame
+has 60x34 + 30x17 + 15x9 + 8x5 = 2,725 tiles over levels 1 to 4, so the engine must finish 163,500 tiles a second,
+which is 7,266 core cycles a tile at 1.188 GHz. With eight lanes an iteration issues every 8 cycles, so the 64 patches
+of a tile with four iterations each take 2,048 cycles, and a tile takes about 2,100 cycles with the pipeline fill.
+The sustained workload of the testbench measures the figure from START to the done interrupt.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Function
+   * - Configuration
+     - ``ofe_cfg``
+     - AXI4-Lite subordinate, registers, interrupt; the only logic on ``cfg_clk``
+   * - Sequencer
+     - ``ofe_seq``
+     - Copies the job registers at START, walks levels 4 to 1, keeps the status
+   * - Fetch
+     - ``ofe_fetch``, ``ofe_axi_rd``, ``ofe_axi_wr``
+     - Starting flows, window placement and fill, reference tiles, seam rows; the AXI4 read and write managers
+   * - Template
+     - ``ofe_template``, ``ofe_recip``
+     - Template rows, gradients, Hessian and its inverse, one group ahead of the lanes
+   * - Scheduler
+     - ``ofe_sched``, ``ofe_patch_rf``
+     - Three patches in flight, one iteration issued every 8 cycles; the patch register file
+   * - Warp address
+     - ``ofe_warp``
+     - Integer and fraction split of the flow, window clamp, bank addresses
+   * - Target window
+     - ``ofe_window``
+     - Four target banks, read registers, line aligners, fill arbitration
+   * - Lanes
+     - ``ofe_lane`` (8)
+     - Bilinear interpolation, residual and gradient products of one pixel column
+   * - Reduction and solver
+     - ``ofe_reduce``, ``ofe_solver``
+     - Sums over the lanes and rows, flow update
+   * - Vote
+     - ``ofe_vote``, ``ofe_recip``
+     - Patch weights, the weighted mean of each block, output queue, seam rows
+
+The top module is ``schorl_ofe`` with one parameter, ``LANES``. Only 4 and 8 divide a patch row evenly.
+
+Iteration loop
+--------------
+
+Iterations of three patches interleave, one issue every 8 cycles, so a patch issues its next iteration 24 cycles after
+its last one. The loop from the register-file read of the flow to the register-file write of the new flow must
+therefore close in 24 cycles. A register-file read in the cycle of a write to the same entry returns the written
+value.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Stage
+   * - 0
+     - Register-file read of the flow, with bypass
+   * - 1
+     - Warp address: integer and fraction split, window clamp, bank addresses of row 0
+   * - 2
+     - Bank access, read registers beside the banks
+   * - 3
+     - Line alignment in each bank pair's channel, 9 pixels a line
+   * - 4
+     - Lane inputs, two lines of 72 bits to every lane
+   * - 5, 6
+     - Bilinear interpolation, vertical then horizontal
+   * - 7, 8
+     - Residual against the template, then the gradient products and the absolute residual
+   * - 9, 10
+     - Reduction over the lanes
+   * - 11 to 18
+     - Row accumulation, row ``r`` entering at cycle ``11 + r``
+   * - 19, 20
+     - Solve: the inverse Hessian times the accumulated vector
+   * - 21
+     - Flow update with rounding and saturation
+   * - 22
+     - Register-file write
+
+One cycle is spare. Each line of the window is read through one bank pair: even lines from banks 0 and 1, odd lines
+from banks 2 and 3. Row 0 of an iteration reads both pairs, and each later row reads only the pair whose line is new,
+so that the window fill can use the idle pair. With four lanes a row takes two cycles and the loop takes 31 cycles,
+which breaks the 24-cycle budget, so ``LANES`` is 8.
+
+Tile schedule
+-------------
+
+A group is one row of eight patches of a tile. The template unit writes a group's template rows into one of two
+template buffers while the lanes read the other, and writes each patch's inverse Hessian into the patch memory. A
+buffer is free only when the last patch that reads it has retired, which happens about 76 cycles after the next group
+starts, so the template unit finishes a group in 208 cycles or fewer.
+
+The register file holds two groups of eight patches. A patch is loaded from the patch memory (inverse Hessian and
+starting flow), runs four iterations, and retires to the vote, which keeps its own copy of the final flows and weights
+that it still needs. The next patch then takes the free slot, across group and tile boundaries.
+
+While a tile runs, the fetch unit prepares the next one. It reads the starting flows, places the next active window on
+their mean, reads the reference tile with its 3-pixel halo into the free half of the reference memory, and fills the
+parts of the next window that the target store does not hold yet. The target store is a cache of 128x128 pixels
+addressed by image coordinates modulo 128. Where the next window moves by at most 32 pixels each way, the new parts
+lie outside the current window and are filled while the lanes run. Otherwise, and at the first tile of a level, the
+fill waits until the last patch of the current tile has retired. Each patch carries its own tile's window for the
+clamp, so the late patches of one tile and the early patches of the next are both clamped correctly.
+
+The pipeline drains only at a level boundary: level ``l - 1`` reads the flow field of level ``l`` as its starting
+flows, so the sequencer waits for every write response of level ``l`` before it starts level ``l - 1``.
+
+The template unit and the vote each have a reciprocal unit. A tile needs 64 results in the template unit (one a
+patch, at most 24 cycles each) and up to 145 in the vote (64 weights and up to 81 block sums, at most 12 cycles each).
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Macro
+     - Count
+     - Contents and address
+   * - Target window
+     - ``fakeram_256x128``
+     - 4
+     - 128x128 pixels. Pixel ``(x, y)`` is in bank ``2 y[0] + x[4]`` at address ``{y[6:1], x[6:5]}``, byte ``x[3:0]``
+   * - Reference tile
+     - ``fakeram_256x128``
+     - 1
+     - Two halves of 128 words, one tile with halo each (38 lines of three words)
+   * - Templates and gradients
+     - ``fakeram7_64x256``
+     - 2
+     - One group each; one word a patch row (8 pixels of 32 bits: pixel, ``gx`` and ``gy``)
+   * - Inverse Hessians and starting flows
+     - ``fakeram_256x64``
+     - 1
+     - Two tiles of 64 patches, two words each
+   * - Output queue
+     - ``fakeregfile_128x64``
+     - 1
+     - Two pixels' flow a word, written by the vote and read by the write manager
+   * - Patch state
+     - flops
+     - 16 entries
+     - Flow, inverse Hessian and shift, iteration count, tile, patch row, clamp flag
+
+On a bank conflict between the lanes and the window fill, the lanes win and the fill word waits in its buffer. The
+macros' ``ce_in`` and write enables are held low while ``scan_en`` is 1.

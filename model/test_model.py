@@ -1,0 +1,120 @@
+# Reference model tests
+
+import filecmp
+import pathlib
+import sys
+from fractions import Fraction
+
+import numpy as np
+import pytest
+
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
+import gen_cases  # noqa: E402
+import ofe_model as model  # noqa: E402
+
+
+def exact_rshr(x, n):
+    if n == 0:
+        return x
+    magnitude = (Fraction(abs(x), 2 ** n) + Fraction(1, 2)).__floor__()
+    return -magnitude if x < 0 else magnitude
+
+
+def edge_values(bits):
+    values = {0, 1, -1, 2 ** bits - 1, -(2 ** bits - 1), -(2 ** bits)}
+    for n in range(1, bits):
+        for value in (2 ** n - 1, 2 ** n, 2 ** n + 1, 3 * 2 ** (n - 1)):
+            values.update((value, -value))
+    return sorted(values)
+
+
+@pytest.mark.parametrize("n", [0, 1, 2, 4, 6, 12, 16, 18, 26, 33, 47])
+def test_rshr_matches_exact_rounding(n):
+    values = edge_values(47)
+    expected = [exact_rshr(x, n) for x in values]
+    assert [model.rshr(x, n) for x in values] == expected
+    assert list(model.rshr(np.array(values), n)) == expected
+
+
+def test_rshr_ties_go_away_from_zero():
+    assert [model.rshr(x, 1) for x in (-3, -1, 1, 3)] == [-2, -1, 1, 2]
+    assert [model.rshr(x, 4) for x in (-24, -8, 8, 24, 7, -7)] == [-2, -1, 1, 2, 0, 0]
+
+
+def reciprocal_inputs():
+    values = set()
+    for p in range(0, 46):
+        values.update(value for value in (2 ** p - 1, 2 ** p, 2 ** p + 1, 3 * 2 ** p // 2) if value > 0)
+    values.update((512, 16832, 65536, 131072, 2 ** 45 - 1))
+    return sorted(values)
+
+
+def test_reciprocal_matches_exact_division():
+    inputs = reciprocal_inputs()
+    for d in inputs:
+        q, p = model.reciprocal(d)
+        assert p == d.bit_length() - 1, d
+        normalized = d >> (p - 15) if p >= 15 else d << (15 - p)
+        assert 2 ** 15 <= normalized < 2 ** 16, d
+        assert q == 2 ** 30 // normalized, d
+        assert 2 ** 14 <= q <= 2 ** 15, d
+        assert abs(Fraction(q, 2 ** (p + 15)) * d - 1) < Fraction(1, 2 ** 13), d
+    q, p = model.reciprocal(np.array(inputs))
+    assert [model.reciprocal(d) for d in inputs] == list(zip(q, p))
+
+
+def test_vote_weight_range():
+    errors = np.array([0, 1, 511, 512, 16320])
+    q, p = model.reciprocal(errors + 512)
+    weights = model.rshr(q, p - 9)
+    assert weights[0] == 32768
+    assert all(996 <= weight <= 32768 for weight in weights)
+    assert list(weights) == sorted(weights, reverse=True)
+
+
+def test_uniform_motion_converges():
+    case = gen_cases.Case("uniform", 160, 128, 77, gen_cases.uniform_motion(3 * 256 + 96, -2 * 256 + 40),
+                          "a uniform u = 3.375, v = -1.84 pixels")
+    registers, memory, _, _, (u, v) = gen_cases.build_memory(case)
+    result = model.run_job(dict(registers), memory)
+    flow = result.flows[1].astype(np.int64)
+
+    # Measure away from the image edge, where the window clamp holds patches that read outside the image
+    inner = (slice(32, -32), slice(32, -32))
+    error_u = flow[inner][..., 0] / 64 - u[inner] / 256
+    error_v = flow[inner][..., 1] / 64 - v[inner] / 256
+    error = np.hypot(error_u, error_v)
+    print(f"uniform motion: mean error {error.mean():.3f} px, worst {error.max():.3f} px")
+    assert error.mean() < 0.1
+    assert abs(error_u.mean()) < 0.05 and abs(error_v.mean()) < 0.05
+
+
+def test_cases_regenerate_byte_for_byte(tmp_path):
+    committed = gen_cases.CASES_DIR
+    assert gen_cases.main(["--out", str(tmp_path)]) == 0
+    names = sorted(case.name for case in gen_cases.CASES)
+    assert sorted(path.name for path in committed.iterdir() if path.is_dir()) == names
+    for name in names:
+        files = sorted(path.name for path in (tmp_path / name).iterdir())
+        assert sorted(path.name for path in (committed / name).iterdir()) == files
+        match, mismatch, errors = filecmp.cmpfiles(committed / name, tmp_path / name, files, shallow=False)
+        assert mismatch == [] and errors == [], f"{name}: {mismatch + errors} differ from a fresh run"
+
+
+@pytest.mark.parametrize("corrupt", [False, True])
+def test_case_check_rejects_a_wrong_expected_word(corrupt):
+    case = gen_cases.CASES_DIR / "small"
+    expect = model.read_words(case / "expect.hex")
+    if corrupt:
+        index = sorted(expect)[len(expect) // 2]
+        expect[index] ^= 1 << 8
+        with pytest.raises(model.CaseMismatch):
+            model.check_case(case, expect)
+    else:
+        model.check_case(case, expect)
+
+
+def test_short_stride_is_rejected():
+    registers = {model.IMG_SIZE: 64 << 16 | 64, model.stride_offset(1): 256 << 16 | 48}
+    with pytest.raises(ValueError):
+        model.decode_registers(registers)
