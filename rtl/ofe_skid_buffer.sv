@@ -1,0 +1,53 @@
+// Two-entry skid buffer
+
+module ofe_skid_buffer #(
+  parameter int WIDTH = 8
+) (
+  input  logic             clk,
+  input  logic             rst,
+  input  logic             in_valid,
+  output logic             in_ready,
+  input  logic [WIDTH-1:0] in_data,
+  output logic             out_valid,
+  input  logic             out_ready,
+  output logic [WIDTH-1:0] out_data
+);
+
+  logic             skid_valid;
+  logic [WIDTH-1:0] skid_data;
+  logic             out_free;
+  logic             skid_valid_next;
+
+  assign out_free = out_ready || !out_valid;
+
+  always_comb begin
+    skid_valid_next = skid_valid;
+    if (out_free)
+      skid_valid_next = 1'b0;
+    else if (in_valid && in_ready)
+      skid_valid_next = 1'b1;
+  end
+
+  // track occupancy
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      out_valid  <= 1'b0;
+      skid_valid <= 1'b0;
+      in_ready   <= 1'b0;
+    end else begin
+      if (out_free)
+        out_valid <= skid_valid || (in_valid && in_ready);
+      skid_valid <= skid_valid_next;
+      in_ready   <= !skid_valid_next;
+    end
+  end
+
+  // Capture every accepted word in the skid register as well, so that its enable does not wait for the ready input.
+  always_ff @(posedge clk) begin
+    if (out_free)
+      out_data <= skid_valid ? skid_data : in_data;
+    if (in_valid && in_ready)
+      skid_data <= in_data;
+  end
+
+endmodule
