@@ -119,7 +119,8 @@ that is not listed gets an SLVERR response and has no effect. Bits that are not 
      - ``IMG_SIZE``
      - RW
      - 0
-     - bits 11:0 ``W1``, bits 27:16 ``H1`` (level 1 width and height in pixels)
+     - bits 11:0 ``W1``, bits 27:16 ``H1`` (level 1 width and height in pixels; ``W1`` from 32 to 4,064 and
+       ``H1`` from 32 to 2,048, other values are not supported)
    * - 0x010
      - ``ADDR_HI``
      - RW

@@ -16,7 +16,7 @@ the floorplan.
 Images and levels
 -----------------
 
-You give the width and height of level 1 (``W1``, ``H1``, each from 32 to 4,095 pixels), and the engine derives the other levels by halving with
+You give the width and height of level 1 (``W1`` from 32 to 4,064 pixels and ``H1`` from 32 to 2,048), and the engine derives the other levels by halving with
 rounding up: ``W(l+1) = ceil(W(l) / 2)`` and likewise for the height. Each level has its own reference image, target
 image and flow field in memory. A pixel is one unsigned byte, stored at ``base + y * stride + x``. A flow vector is
 two signed 16-bit numbers ``u`` (across) and ``v`` (down) with 6 fraction bits, stored as one 32-bit little-endian
@@ -134,7 +134,7 @@ Vote
 ~~~~
 
 Each patch gets a weight from its error: with ``d = E + 512``, ``p = msb(d)`` and ``q`` the reciprocal of ``d``,
-``wt = rshr(q, p - 9)``. The weight lies in ``996 .. 32,768``, and a patch with a smaller error has the larger
+``wt = rshr(q, p - 9)``. The weight lies in ``993 .. 32,768``, and a patch with a smaller error has the larger
 weight.
 
 The output flow of pixel ``(x, y)`` is the weighted mean over the patches that cover it. Pixels fall into blocks of
@@ -321,3 +321,65 @@ Memories
 
 On a bank conflict between the lanes and the window fill, the lanes win and the fill word waits in its buffer. The
 macros' ``ce_in`` and write enables are held low while ``scan_en`` is 1.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Domain
+   * - ``clk``
+     - 842 ps
+     - Everything except the configuration unit
+   * - ``cfg_clk``
+     - 1,684 ps
+     - ``ofe_cfg``: AXI4-Lite port, registers and interrupt
+
+The SoC divides ``clk`` by two in the same PLL and delivers both clocks edge-aligned at the block's pins, which sit
+together at the middle of the south edge. The crossing between the two domains is synchronous and fully timed, and
+has no synchronizer. Both trees are built to the same insertion delay. The configuration unit sends START, STOP and
+the status clears as pulses one ``cfg_clk`` cycle long, whose rising edge the core detects, and the core returns its
+status as levels.
+
+Port budgets count from the mean clock arrival at the registers, so the insertion delay is not charged to them. The
+port registers are kept within 30 ps of that mean, and the hand-off Liberty and the integration notes give the
+insertion delay for the SoC to balance against.
+
+Resets
+------
+
+``rst_n`` resets the core and is the AXI4 port's ARESETn, and ``cfg_rst_n`` resets the configuration unit and is the
+AXI4-Lite port's ARESETn. Each is asserted asynchronously and released through a two-flop synchronizer in its own
+domain. These four flops are the only flops with an asynchronous reset, because no ASAP7 scan flop has one, and they
+stay off the scan chains. Every other flop has a synchronous reset or none. The handshake outputs of each port are
+gated with the synchronized reset, so no port accepts or offers a transfer while its domain is in reset.
+
+Busy, done and error are sticky levels in the core, cleared by the next START or a W1C write. The configuration
+domain derives ``STATUS`` and ``irq`` from them, so that neither a single-cycle event nor a configuration reset can
+lose a completion. What each reset does alone is given in the interface description (Resets).
+
+Modes and test
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Clocks
+     - Case analysis
+   * - ``func``
+     - ``clk`` 842 ps, ``cfg_clk`` 1,684 ps
+     - ``test_mode`` = 0, ``scan_en`` = 0
+   * - ``shift``
+     - ``clk`` and ``cfg_clk`` 10 ns from the tester
+     - ``test_mode`` = 1, ``scan_en`` = 1
+
+Every flop except the four reset-synchronizer flops is a scan flop. There are 16 chains: chains 0 to 14 on ``clk``,
+balanced by length, and chain 15 on ``cfg_clk``. No chain mixes clocks, and none ends on a synchronizer's first
+stage. ``test_mode`` bypasses the reset synchronizers. The clock gates are the kit's integrated clock-gating cells,
+with their test enable on ``scan_en``. They gate the lanes, the template unit, the vote, the fetch buffers and the
+write of each register-file entry. Every macro's chip enable and write enable are held low while ``scan_en`` is 1,
+so that shifting never writes a memory.

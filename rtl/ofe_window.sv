@@ -12,6 +12,7 @@ module ofe_window #(
   input  logic [6:0]             fill_line,
   input  logic [2:0]             fill_word,
   input  logic [127:0]           fill_data,
+  output logic                   fill_empty,
 
   input  logic [1:0]             bank_read,
   input  logic [5:0]             pair0_row,
@@ -45,6 +46,7 @@ module ofe_window #(
   end
 
   assign fill_go    = |fill_we;
+  assign fill_empty = !buf_valid;
   assign fill_ready = !rst && (!buf_valid || fill_go);
 
   always_ff @(posedge clk) begin

@@ -249,6 +249,9 @@ module schorl_ofe #(
   logic [12:0]  win_wy;
   logic         fill_done_valid;
   logic         fill_done_ready;
+  logic         fill_empty;
+  logic         window_done_valid;
+  logic         window_done_ready;
   logic         fill_valid;
   logic         fill_ready;
   logic [6:0]   fill_line;
@@ -462,8 +465,8 @@ module schorl_ofe #(
     .win_ready        (win_ready),
     .win_wx           (win_wx),
     .win_wy           (win_wy),
-    .fill_done_valid  (fill_done_valid),
-    .fill_done_ready  (fill_done_ready),
+    .fill_done_valid  (window_done_valid),
+    .fill_done_ready  (window_done_ready),
     .tiles_retired    (tiles_retired),
     .grp_ready_count  (grp_ready_count),
     .grp_retired_count(grp_retired_count),
@@ -555,6 +558,11 @@ module schorl_ofe #(
   logic [8*LANES+7:0] line_top;
   logic [8*LANES+7:0] line_bot;
 
+  // Hold a tile's fill-done until its last word has left the window's buffer, since a
+  // word there can wait on lane reads after the fetch unit has handed it over.
+  assign window_done_valid = fill_done_valid && fill_empty;
+  assign fill_done_ready   = window_done_ready && fill_empty;
+
   ofe_window #(.LANES(LANES)) u_window (
     .clk        (clk),
     .rst        (rst),
@@ -564,6 +572,7 @@ module schorl_ofe #(
     .fill_line  (fill_line),
     .fill_word  (fill_word),
     .fill_data  (fill_data),
+    .fill_empty (fill_empty),
     .bank_read  (bank_read),
     .pair0_row  (pair0_row),
     .pair1_row  (pair1_row),
