@@ -1,0 +1,71 @@
+# Flow settings by stage
+
+# platform
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs [lmap flavor {L R SL} { format %s/lef/asap7sc7p5t_28_%s_1x_220121a.lef $platform_dir $flavor }]
+set macro_names {fakeram_256x128 fakeram7_64x256 fakeram_256x64 fakeregfile_128x64}
+set lib_corner SS
+set vt_flavors {LVT RVT}
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ*}
+set threads 4
+
+# floorplan
+set utilization 0.54
+set utilization_tolerance 0.03
+set aspect_ratio 1.5
+set die_margin 2.16
+set site asap7sc7p5t
+set keepout_size 20.0
+set macro_spacing 10.0
+set macro_halo 2.0
+set bank_channel 12.0
+set template_channel 22.0
+set fence_share 0.08
+set fence_members u_sched.u_patch_rf.g_entry*
+set south_band 15.0
+set fence_fill 0.45
+
+# pins
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set pin_keep_clear 2.0
+set scan_pin_room 6.0
+
+# taps
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# power grid
+set rail_width 0.018
+set rail_pitch 0.54
+set m5_width 0.12
+set m5_pitch 5.4
+set m5_offset 2.7
+set m6_width 0.288
+set m6_pitch 5.4
+set m6_offset 2.7
+set mesh_width 1.6
+set mesh_pitch 27.0
+set m9_offset 10.8
+set m6_m8_cut_pitch 0.078
+set m8_m9_cut_pitch 0.114
+
+# routing
+set signal_layers {M2 M7}
+set clock_layers {M4 M7}
+set supply_layers {M8 M9}
+
+# scan
+set scan_flop_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set clk_chains 15
+set scan_band 5.4
+set scan_en_fanout 64
+
+# placement
+set place_density 0.62
+set place_seed 1
+set repair_vt_flavors {LVT RVT SLVT}
+set slvt_cap 0.25
+set unit_report_slack 100
+set route_adjustment 0.3

@@ -1,0 +1,8 @@
+run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit
+r01,place,-42.0,-301.9,16.2,8,,11433.7,73654,uncommitted
+r02a,place,-196.7,-16338.2,3.2,24,,11539.7,74842,uncommitted
+r02b,place,-60.6,-1252.9,16.1,3,,11493.6,74284,uncommitted
+r03a,place,-61.9,-950.8,14.1,9,,11444.6,74381,uncommitted
+r03b,place,16.0,0.0,17.9,13,,11439.0,74131,uncommitted
+r04,place,15.1,0.0,12.5,18,,11226.7,72138,uncommitted
+r05,place,-37.0,-249.9,12.5,,,,,uncommitted

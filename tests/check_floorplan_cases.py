@@ -1,0 +1,60 @@
+#!/usr/bin/env python3
+# Floorplan check on wrong inputs
+
+import os
+import re
+import subprocess
+import sys
+import tempfile
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+CHECKER = os.path.join(ROOT, "scripts", "check_floorplan.py")
+SETTINGS = os.path.join(ROOT, "flow", "settings.tcl")
+BREACH = os.path.join(ROOT, "tests", "cases", "keepout_breach.def")
+
+
+def run(def_file, settings):
+    result = subprocess.run([sys.executable, CHECKER, "--def", def_file, "--settings", settings],
+                            capture_output=True, text=True)
+    return result.returncode, result.stdout + result.stderr
+
+
+def expect_failure(title, def_file, settings, lines):
+    print(f"case: {title}", flush=True)
+    code, output = run(def_file, settings)
+    missing = [line for line in lines if not re.search(line, output, re.M)]
+    if code == 0 or missing:
+        print(output)
+        print(f"  wrong: exit {code}, missing {missing}")
+        return False
+    print(f"  caught: exit {code}, " + ", ".join(lines))
+    return True
+
+
+def main():
+    results = []
+
+    # breach the keep-out and put an AXI4 pin on the north edge
+    results.append(expect_failure("keep-out breach and a pin on the wrong edge", BREACH, SETTINGS,
+                                  [r"^FAIL keep-out: 1 cells inside, such as u_cfg.status_q; no M1 blockage",
+                                   r"^FAIL pin sides: m_axi_arvalid on the north edge"]))
+
+    # let signals onto the supply mesh
+    with tempfile.TemporaryDirectory() as folder:
+        settings = os.path.join(folder, "settings.tcl")
+        text = open(SETTINGS).read()
+        text = re.sub(r"^set signal_layers .*$", "set signal_layers {M2 M8}", text, flags=re.M)
+        open(settings, "w").write(text)
+        results.append(expect_failure("signal routing up to M8", BREACH, settings,
+                                      [r"^FAIL settings: signal_layers M2-M8 leave M1 to M7"]))
+
+    # give a DEF that does not exist
+    results.append(expect_failure("missing DEF", os.path.join(ROOT, "tests", "cases", "missing.def"), SETTINGS,
+                                  [r"No such file"]))
+
+    print(f"{sum(results)} of {len(results)} cases caught", flush=True)
+    return 0 if all(results) else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
