@@ -123,7 +123,7 @@ def shear_motion(x, y, w, h):
 
 
 def stretch_motion(x, y, w, h):
-    return 384 + 256 * (2 * x - w) // w, 512 - 128 * (2 * y - h) // h
+    return -384 + 256 * (2 * x - w) // w, 512 - 128 * (2 * y - h) // h
 
 
 def turn_motion(x, y, w, h):
@@ -158,7 +158,7 @@ class Case:
 CASES = (
     Case("workload", 192, 128, 1001, shear_motion, "u = 2.5 + 1.5 (2y - H) / H, v = -1.25 + (2x - W) / W pixels",
          image_padding=16, flow_padding=32),
-    Case("sizes", 100, 70, 1002, stretch_motion, "u = 1.5 + (2x - W) / W, v = 2 - 0.5 (2y - H) / H pixels"),
+    Case("sizes", 100, 70, 1002, stretch_motion, "u = -1.5 + (2x - W) / W, v = 2 - 0.5 (2y - H) / H pixels"),
     Case("stride960", 160, 144, 1003, turn_motion, "u = 3 - 2 (2y - H) / H, v = -1.5 + 2 (2x - W) / W pixels",
          flow_stride=960, cross_boundaries=True),
     Case("motion48", 256, 96, 1004, uniform_motion(48 * 256, 0), "a uniform u = 48, v = 0 pixels",
