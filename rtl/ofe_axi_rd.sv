@@ -42,7 +42,7 @@ module ofe_axi_rd (
   logic ar_valid;
   logic r_ready;
 
-  ofe_skid_buffer #(.WIDTH(48)) u_ar_skid (
+  ofe_skid_buffer #(.WIDTH(48), .CLEAR_DATA(1'b1)) u_ar_skid (
     .clk      (clk),
     .rst      (rst),
     .in_valid (rc_valid && rc_ready),

@@ -71,7 +71,7 @@ module ofe_axi_wr (
   logic [3:0]   b_id;
   logic         b_fault;
 
-  ofe_skid_buffer #(.WIDTH(48)) u_aw_skid (
+  ofe_skid_buffer #(.WIDTH(48), .CLEAR_DATA(1'b1)) u_aw_skid (
     .clk      (clk),
     .rst      (rst),
     .in_valid (aw_push),
@@ -90,7 +90,7 @@ module ofe_axi_wr (
   assign m_axi_wvalid = w_valid && active;
   assign m_axi_bready = b_ready && active;
 
-  ofe_skid_buffer #(.WIDTH(145)) u_w_skid (
+  ofe_skid_buffer #(.WIDTH(145), .CLEAR_DATA(1'b1)) u_w_skid (
     .clk      (clk),
     .rst      (rst),
     .in_valid (w_push),

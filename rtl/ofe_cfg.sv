@@ -103,7 +103,7 @@ module ofe_cfg (
     .out_data (w_payload)
   );
 
-  ofe_skid_buffer #(.WIDTH(2)) u_b_skid (
+  ofe_skid_buffer #(.WIDTH(2), .CLEAR_DATA(1'b1)) u_b_skid (
     .clk      (cfg_clk),
     .rst      (rst),
     .in_valid (b_valid),
@@ -125,7 +125,7 @@ module ofe_cfg (
     .out_data (ar_addr)
   );
 
-  ofe_skid_buffer #(.WIDTH(34)) u_r_skid (
+  ofe_skid_buffer #(.WIDTH(34), .CLEAR_DATA(1'b1)) u_r_skid (
     .clk      (cfg_clk),
     .rst      (rst),
     .in_valid (r_valid),

@@ -1,7 +1,8 @@
 // Two-entry skid buffer
 
 module ofe_skid_buffer #(
-  parameter int WIDTH = 8
+  parameter int WIDTH      = 8,
+  parameter bit CLEAR_DATA = 1'b0
 ) (
   input  logic             clk,
   input  logic             rst,
@@ -43,8 +44,12 @@ module ofe_skid_buffer #(
   end
 
   // Capture every accepted word in the skid register as well, so that its enable does not wait for the ready input.
+  // A buffer that drives block outputs clears its word at reset, so that no output is unknown before the first
+  // transfer.
   always_ff @(posedge clk) begin
-    if (out_free)
+    if (CLEAR_DATA && rst)
+      out_data <= '0;
+    else if (out_free && (skid_valid || in_valid))
       out_data <= skid_valid ? skid_data : in_data;
     if (in_valid && in_ready)
       skid_data <= in_data;
