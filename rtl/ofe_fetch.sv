@@ -242,8 +242,12 @@ module ofe_fetch (
 
   // clamp the line
   logic [11:0] rq_y_clamped;
+  logic [15:0] rq_multiplier;
 
   assign rq_y_clamped = rq_y[13] ? 12'd0 : (rq_y[12:0] > {1'b0, rq_y_max}) ? rq_y_max : rq_y[11:0];
+
+  // Pad the multiplier to 16 bits, the range of its 4-bit index, so that no read falls outside it.
+  assign rq_multiplier = {4'd0, rq_y_clamped};
 
   // form the segment of a line
   logic [20:0] rq_run;
@@ -439,7 +443,7 @@ module ofe_fetch (
       rq_product <= '0;
     end else if (rq_bit != 4'd12) begin
       rq_bit     <= rq_bit + 4'd1;
-      rq_product <= {rq_product[22:0], 1'b0} + (rq_y_clamped[4'd11 - rq_bit] ? {12'd0, rq_stride} : 24'd0);
+      rq_product <= {rq_product[22:0], 1'b0} + (rq_multiplier[4'd11 - rq_bit] ? {12'd0, rq_stride} : 24'd0);
     end
     if (rq_state == RQ_MULTIPLY && rq_bit == 4'd12)
       rq_line_addr <= rq_base + {12'd0, rq_product};
@@ -552,16 +556,23 @@ module ofe_fetch (
   logic [7:0] ref_right_value;
   logic [7:0] ref_clamped [48];
 
-  assign ref_right_value = ref_pixel[rs_right_pixel];
+  // select the edge pixel
+  always_comb begin
+    ref_right_value = ref_pixel[37];
+    for (int p = 0; p < 37; p++) begin
+      if (rs_right_pixel == 6'(p))
+        ref_right_value = ref_pixel[p];
+    end
+  end
 
   always_comb begin
-    for (int p = 0; p < 48; p++) begin
+    for (int p = 0; p < 48; p++)
       ref_clamped[p] = 8'd0;
-      if (p < 38)
-        ref_clamped[p] = ref_pixel[p];
+    for (int p = 0; p < 38; p++) begin
+      ref_clamped[p] = ref_pixel[p];
       if (p < 3 && rs_left_edge)
         ref_clamped[p] = ref_pixel[3];
-      if (p < 38 && 6'(p) > rs_right_pixel)
+      if (6'(p) > rs_right_pixel)
         ref_clamped[p] = ref_right_value;
     end
   end
@@ -966,8 +977,9 @@ module ofe_fetch (
     if (rs_state == RS_REF_SEND && ref_free_out) begin
       ref_wr_addr <= {rs_n[0], rs_ref_addr};
       rs_ref_addr <= rs_ref_addr + 7'd1;
+      // Select word 2 by its own bit, so that no index passes the 48 bytes of a line.
       for (int b = 0; b < 16; b++)
-        ref_wr_data[8 * b +: 8] <= ref_clamped[16 * rs_word + b];
+        ref_wr_data[8 * b +: 8] <= rs_word[1] ? ref_clamped[32 + b] : ref_clamped[16 * rs_word[0] + b];
     end
     if (rs_state == RS_PLACE_SEND)
       rs_ref_addr <= '0;
@@ -1000,6 +1012,8 @@ module ofe_fetch (
     if (!rst) begin
       assert (!(rs_state == RS_PLACE_SEND && !win_valid && !place_valid) || !place_take);
       assert (!(beat_take && rs_segment_end) || rd_last);
+      assert (rs_state != RS_REF_SEND || (rs_word != 2'd3 && rs_right_pixel <= 6'd37));
+      assert (rq_state != RQ_MULTIPLY || rq_bit <= 4'd12);
       assert (!(beat_take && (rs_state == RS_FILL_WORD)
                 && rs_fill_needs_beat && (rs_fill_word >= rs_fill_last || rs_fill_word >= $signed({2'd0, last_word})
                 || rs_fill_last < 10'sd1 || last_word == 8'd0)) || rd_last);

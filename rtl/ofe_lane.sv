@@ -29,13 +29,18 @@ module ofe_lane #(
     .gclk   (lane_clk)
   );
 
-  // capture pixels and vertical differences
+  // capture pixels, vertical differences and weights
   logic        [7:0] top_left;
   logic        [7:0] top_right;
   logic signed [8:0] diff_left;
   logic signed [8:0] diff_right;
+  logic        [5:0] weight_y;
+  logic        [5:0] weight_x;
 
+  // Take each weight one stage ahead of its multiply, so that the fanout to the lanes has a cycle of its own.
   always_ff @(posedge lane_clk) begin
+    weight_y   <= fy;
+    weight_x   <= fx;
     top_left   <= line_top[8*INDEX +: 8];
     top_right  <= line_top[8*INDEX+8 +: 8];
     diff_left  <= $signed({1'b0, line_bot[8*INDEX +: 8]}) - $signed({1'b0, line_top[8*INDEX +: 8]});
@@ -48,8 +53,8 @@ module ofe_lane #(
   logic        [11:0] col_left;
   logic        [11:0] col_right;
 
-  assign vertical_left  = $signed({2'b0, top_left, 6'd2}) + $signed({1'b0, fy}) * diff_left;
-  assign vertical_right = $signed({2'b0, top_right, 6'd2}) + $signed({1'b0, fy}) * diff_right;
+  assign vertical_left  = $signed({2'b0, top_left, 6'd2}) + $signed({1'b0, weight_y}) * diff_left;
+  assign vertical_right = $signed({2'b0, top_right, 6'd2}) + $signed({1'b0, weight_y}) * diff_right;
 
   always_ff @(posedge lane_clk) begin
     col_left  <= vertical_left[13:2];
@@ -66,7 +71,7 @@ module ofe_lane #(
   logic signed [8:0]  grad_y;
 
   assign diff_col   = $signed({1'b0, col_right}) - $signed({1'b0, col_left});
-  assign horizontal = $signed({2'b0, col_left, 6'd32}) + $signed({1'b0, fx}) * diff_col;
+  assign horizontal = $signed({2'b0, col_left, 6'd32}) + $signed({1'b0, weight_x}) * diff_col;
 
   if (LANES == 8) begin : g_one_half
     assign pixel = tr_data[32*INDEX +: 26];

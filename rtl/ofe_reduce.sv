@@ -86,6 +86,13 @@ module ofe_reduce #(
   logic signed [27:0] acc_x;
   logic signed [27:0] acc_y;
   logic        [17:0] acc_e;
+  logic signed [27:0] next_x;
+  logic signed [27:0] next_y;
+  logic signed [27:0] total_x;
+  logic signed [27:0] total_y;
+
+  assign next_x = (row_first ? 28'sd0 : acc_x) + 28'(row_x);
+  assign next_y = (row_first ? 28'sd0 : acc_y) + 28'(row_y);
 
   always_ff @(posedge clk) begin
     if (rst)
@@ -93,14 +100,22 @@ module ofe_reduce #(
     else
       sum_valid <= row_valid && row_last;
     if (row_valid) begin
-      acc_x <= (row_first ? 28'sd0 : acc_x) + 28'(row_x);
-      acc_y <= (row_first ? 28'sd0 : acc_y) + 28'(row_y);
+      acc_x <= next_x;
+      acc_y <= next_y;
       acc_e <= (row_first ? 18'd0 : acc_e) + 18'(row_e);
     end
   end
 
-  assign sum_bx = acc_x;
-  assign sum_by = acc_y;
+  // The totals stay until the next iteration ends, so the solver reads them in both of its multiply cycles.
+  always_ff @(posedge clk) begin
+    if (row_valid && row_last) begin
+      total_x <= next_x;
+      total_y <= next_y;
+    end
+  end
+
+  assign sum_bx = total_x;
+  assign sum_by = total_y;
   assign sum_ea = acc_e;
 
 endmodule

@@ -22,13 +22,11 @@ module ofe_solver (
   output logic [13:0] update_err
 );
 
-  // The u and v rows share one multiplier pair in consecutive cycles, so the operands are held until v is done.
+  // The u and v rows share one multiplier pair in consecutive cycles, so the coefficients are held until v is done.
   logic        valid_1;
   logic        valid_2;
   logic        valid_3;
   logic        valid_4;
-  logic [27:0] bx_held;
-  logic [27:0] by_held;
   logic [15:0] m12_held;
   logic [15:0] m22_held;
   logic [5:0]  shift_held;
@@ -50,8 +48,6 @@ module ofe_solver (
       valid_4 <= valid_3;
     end
     if (sum_valid) begin
-      bx_held    <= sum_bx;
-      by_held    <= sum_by;
       m12_held   <= hessian_m12;
       m22_held   <= hessian_m22;
       shift_held <= hessian_sh;
@@ -60,10 +56,9 @@ module ofe_solver (
   end
 
   // Each 16x28 product is split at bit 14 of the vector, so a stage holds only 16x14 multipliers.
+  // The vector needs no select, because the reduction holds its sums through both cycles.
   logic signed [15:0] coef_x;
   logic signed [15:0] coef_y;
-  logic        [27:0] vec_x;
-  logic        [27:0] vec_y;
   logic signed [14:0] x_lo;
   logic signed [13:0] x_hi;
   logic signed [14:0] y_lo;
@@ -73,12 +68,10 @@ module ofe_solver (
 
   assign coef_x = $signed(valid_1 ? m12_held : hessian_m11);
   assign coef_y = $signed(valid_1 ? m22_held : hessian_m12);
-  assign vec_x  = valid_1 ? bx_held : sum_bx;
-  assign vec_y  = valid_1 ? by_held : sum_by;
-  assign x_lo   = $signed({1'b0, vec_x[13:0]});
-  assign x_hi   = $signed(vec_x[27:14]);
-  assign y_lo   = $signed({1'b0, vec_y[13:0]});
-  assign y_hi   = $signed(vec_y[27:14]);
+  assign x_lo   = $signed({1'b0, sum_bx[13:0]});
+  assign x_hi   = $signed(sum_bx[27:14]);
+  assign y_lo   = $signed({1'b0, sum_by[13:0]});
+  assign y_hi   = $signed(sum_by[27:14]);
 
   always_ff @(posedge clk) begin
     part_lo <= coef_x * x_lo + coef_y * y_lo;

@@ -175,8 +175,8 @@ module ofe_warp #(
   logic [8:1] tag_valid;
   logic [8:1] tag_first;
   logic [8:1] tag_last;
-  logic [5:0] tag_fx  [1:5];
-  logic [5:0] tag_fy  [1:4];
+  logic [5:0] tag_fx  [1:4];
+  logic [5:0] tag_fy  [1:3];
   logic       tag_buf [1:4];
   logic [5:0] tag_row [1:4];
 
@@ -191,10 +191,11 @@ module ofe_warp #(
     tag_fy[1]  <= frac_y;
     tag_buf[1] <= buffer;
     tag_row[1] <= {column, step_row};
-    for (int d = 2; d <= 5; d++)
+    for (int d = 2; d <= 4; d++)
       tag_fx[d] <= tag_fx[d-1];
+    for (int d = 2; d <= 3; d++)
+      tag_fy[d] <= tag_fy[d-1];
     for (int d = 2; d <= 4; d++) begin
-      tag_fy[d]  <= tag_fy[d-1];
       tag_buf[d] <= tag_buf[d-1];
       tag_row[d] <= tag_row[d-1];
     end
@@ -203,8 +204,8 @@ module ofe_warp #(
   assign tr_en        = tag_valid[4];
   assign tr_buf       = tag_buf[4];
   assign tr_addr      = tag_row[4];
-  assign lane_fy      = tag_fy[4];
-  assign lane_fx      = tag_fx[5];
+  assign lane_fy      = tag_fy[3];
+  assign lane_fx      = tag_fx[4];
   assign reduce_valid = tag_valid[8];
   assign reduce_first = tag_first[8];
   assign reduce_last  = tag_last[8];
