@@ -77,6 +77,68 @@ check-floorplan: $(BUILD)/place.def
 test-check-floorplan:
 	$(PYTHON) tests/check_floorplan_cases.py
 
+# shift a pattern through every scan chain of the stitched netlist
+SCAN_NETLIST ?= $(BUILD)/place.v
+SCAN_CHAINS ?= $(BUILD)/reports/scan_chains.txt
+SIM_RUN ?= tools/simulate.sh
+
+.PHONY: scan-sim test-scan-sim reset-sim test-reset-sim
+
+scan-sim: $(BUILD)/place.def
+	$(PYTHON) scripts/scan_shift_sim.py $(SCAN_NETLIST) --chains $(SCAN_CHAINS) --simulator "$(SIM_RUN)"
+
+test-scan-sim: $(BUILD)/place.def
+	$(PYTHON) tests/scan_shift_sim_broken.py $(SCAN_NETLIST) --chains $(SCAN_CHAINS) --simulator "$(SIM_RUN)"
+
+# check that no control output is unknown after reset
+reset-sim:
+	$(PYTHON) scripts/reset_x_sim.py --simulator "$(SIM_RUN)"
+
+test-reset-sim:
+	$(PYTHON) tests/reset_x_sim_missing_reset.py --simulator "$(SIM_RUN)"
+
 # prove the placed netlist equal to the synthesized RTL
 equivalence: $(BUILD)/place.def
 	THREADS=$(THREADS) $(EQUIV_RUN) $(TOP) $(BUILD)
+
+# continuous integration: every step runs, and the last line counts them
+CI_STEPS := model reset-sim test-reset-sim function place check-floorplan test-check-floorplan scan-sim test-scan-sim \
+  equivalence early
+CI_OUT := build/ci
+
+.PHONY: ci $(addprefix ci-,$(CI_STEPS))
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "ci: $$step"; \
+	  if $(MAKE) --no-print-directory ci-$$step; then passed=$$((passed + 1)); echo "ci: $$step passed"; \
+	  else failed=$$((failed + 1)); echo "ci: $$step FAILED"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+ci-model:
+	$(PYTHON) -m pytest -q model/test_model.py
+
+ci-function:
+	signoff run signoff/schorl_ofe.toml --only lock,design,bench,mutants -j 8 --out $(CI_OUT)/function
+
+ci-place: place
+
+ci-check-floorplan: check-floorplan
+
+ci-test-check-floorplan: test-check-floorplan
+
+ci-reset-sim: reset-sim
+
+ci-test-reset-sim: test-reset-sim
+
+ci-scan-sim: scan-sim
+
+ci-test-scan-sim: test-scan-sim
+
+ci-equivalence: equivalence
+
+ci-early: $(BUILD)/place.def
+	signoff run signoff/schorl_ofe.toml --early $< --out $(CI_OUT)/early
