@@ -383,3 +383,60 @@ stage. ``test_mode`` bypasses the reset synchronizers. The clock gates are the k
 with their test enable on ``scan_en``. They gate the lanes, the template unit, the vote, the fetch buffers and the
 write of each register-file entry. Every macro's chip enable and write enable are held low while ``scan_en`` is 1,
 so that shifting never writes a memory.
+
+Size
+----
+
+The plan of record estimated 52,000 placed cells. The first synthesis at the slow corner gave 68,339 cells with
+eight lanes (14,483 of them registers), and placement 72,138. The iteration loop takes about 27,000 of them, and
+the template unit, the vote and the fetch unit are each close to twice their planned share. Four lanes would save
+about 6,000 cells in the lanes, reduction and scheduler, which leaves the block near 62,000 cells, still far from the
+plan, while it would break the 24-cycle loop and double the tile time. ``LANES`` therefore stays at 8, and the planned
+size of the block is corrected to about 72,000 placed cells.
+
+Floorplan
+---------
+
+The block is a rectangle of 1.5:1 (landscape), sized for 54% starting utilization, where utilization counts the
+standard cells of the scan netlist and the macros over the core area. The scan netlist has 10,972 um2 of cells (each
+flop counted at the size of its scan twin) and the nine macros take 11,118 um2, so the core is
+22,090 / 0.54 = 40,900 um2, or 247.7 x 165.2 um, and the die 252.0 x 169.6 um with a margin of 2.16 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Contents
+   * - West strip
+     - Configuration unit and sequencer, beside the AXI4-Lite pins
+   * - North band, west to east
+     - Reference memory, the two template buffers stacked, then the two target bank pairs, each pair mirrored about a
+       12 um channel that holds its read registers and aligner
+   * - Under the target banks
+     - Warp address, lanes and reduction
+   * - Middle east
+     - Register-file fence, between the warp address logic to its west and the solver to its east
+   * - South-east
+     - Patch memory and output queue
+   * - South band
+     - Fetch unit and the AXI4 skid buffers along the AXI4 pins, with the clock pins at the middle
+   * - North-east corner
+     - 20 x 20 um keep-out for the SoC's process and temperature monitor: placement blockage, routing blockage on M1
+       to M4
+
+Every macro has its pins on one long edge on M4, and each is turned so that its pins face the logic that uses
+them. Macros sit on the core edge or at least 10 um from other macros.
+
+The register-file fence holds the 1,376 storage flops of the patch register file in 1,204 um2, which is 2.9% of
+the core, against a limit of 10%.
+
+Pins: the AXI4 port takes the south edge with ``clk`` and ``cfg_clk`` at its middle, the AXI4-Lite port, ``irq``, the
+resets and the test controls take the west edge, and the scan data pins take the north edge west of the keep-out.
+
+The power grid has M1 and M2 rails, M5 straps (0.12 um every 5.4 um) and M6 straps (0.288 um every 5.4 um) over the
+cells and macros, and an M8 and M9 mesh (1.6 um every 27 um) over the whole core, which carries no signal. The block's
+supply pins are its M9 straps. Signals route on M2 to M7. The static IR drop must stay within 3% of the supply on each
+rail, at the typical corner with 4 mW in each ``fakeram_256x128`` and 2 mW in each other macro.
+
+SLVT cells may be at most 25% of the cells. Synthesis maps to LVT and RVT, and timing repair may use SLVT under
+that cap.

@@ -1,0 +1,66 @@
+Integration notes
+=================
+
+Schorl-OFE is delivered as one flat hard macro, ``schorl_ofe``, for the vision cluster's slot. These notes list
+what you receive and what the SoC must provide around the block. The behaviour at the ports is specified in the
+interface description.
+
+Views
+-----
+
+``make views`` builds the hand-off views from the routed database into ``build/views``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+   * - Layout
+     - ``schorl_ofe.gds``
+   * - Abstract
+     - ``schorl_ofe.lef``
+   * - Timing, slow corner (SS, 0.63 V, 100 C)
+     - ``schorl_ofe_ss.lib``
+   * - Timing, fast corner (FF)
+     - ``schorl_ofe_ff.lib``
+   * - Netlist
+     - ``schorl_ofe.v``
+   * - Parasitics
+     - ``schorl_ofe.spef``
+   * - Constraints
+     - ``func.sdc`` and ``shift.sdc``
+
+Each Liberty view is written in a session with its corner alone, from constraints without a driving cell on the
+ports, so that the fast view carries the fast clock-to-output.
+
+Clocks
+------
+
+``clk`` (842 ps) and ``cfg_clk`` (``clk`` divided by two) must come from the same PLL and arrive edge-aligned at the
+block's pins, which sit together at the middle of the south edge. The crossing between them inside the block is
+synchronous and has no synchronizer. Both trees are built to the same insertion delay, which the Liberty views carry
+as the clock pins' latency. Balance the SoC's clock tree against it. The port budgets (340 ps on ``m_axi_*``, 925 ps
+on ``s_axil_*`` and 420 ps on ``irq``) count from the mean clock arrival at the block's registers.
+
+Resets and test
+---------------
+
+``rst_n`` and ``cfg_rst_n`` may be asserted asynchronously and are released through synchronizers inside the
+block. Assert ``rst_n`` only together with a reset of the memory side of the AXI4 port, or after ``STOP`` and
+``IDLE``, because AXI4 has no abort. In scan test, set ``test_mode`` to 1, which bypasses the reset synchronizers,
+and shift at up to 100 MHz with ``scan_en`` at 1. Chains 0 to 14 are clocked by ``clk`` and chain 15 by ``cfg_clk``.
+The four reset-synchronizer flops are not on the chains.
+
+Power
+-----
+
+The supply pins are the block's M9 straps, VDD and VSS. M8 and M9 carry no signal. Signals use M1 to M7 only. The
+static IR drop was analysed with 4 mW in each ``fakeram_256x128`` and 2 mW in each other macro, fed from points on
+the M9 straps as the SoC's grid would feed them. The block's share of the SoC's drop budget is 3% of the supply on
+each rail.
+
+Keep-out
+--------
+
+The 20 x 20 um north-east corner of the block holds no cells and no routing below M5, for the SoC's process and
+temperature monitor.
