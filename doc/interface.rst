@@ -225,8 +225,9 @@ Resets
 
 Each reset is asserted asynchronously and released through a two-flop synchronizer in its own domain. While a
 domain is in reset, its port accepts and offers nothing: every ``valid`` and ``ready`` output of the port is 0 from
-the first ``clk`` or ``cfg_clk`` edge of the reset on. An access in the first cycle after the reset is released
-(after the synchronizer, two cycles of its clock after the pin rises) is accepted normally.
+the first ``clk`` or ``cfg_clk`` edge of the reset on. After the pin rises, the synchronizer releases the domain
+at the second rising edge of its clock, and the port's readies rise at the third. An access offered from that edge
+on is accepted normally.
 
 ``cfg_rst_n`` alone returns every register to its reset value and drops a transfer in progress on the AXI4-Lite
 port. A running job goes on from the copy taken at ``START``, and its ``BUSY``, ``DONE`` and ``ERROR`` status is kept

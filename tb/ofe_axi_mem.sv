@@ -135,7 +135,7 @@ module ofe_axi_mem (
   logic [15:0] w_strb_before;
   logic        w_last_before;
   int          core_reset_edges = 0;
-  int          release_edges = 3;
+  int          release_edges = 5;
   bit          first_reset_done = 0;
 
   function automatic int unsigned next_random();
@@ -501,14 +501,17 @@ module ofe_axi_mem (
         release_edges = 0;
       end
       core_reset_edges = 0;
-      if (release_edges < 3)
+      if (release_edges < 5)
         release_edges++;
 
-      // The synchronizer holds the core in reset for two edges after the pin rises
-      if (release_edges <= 2 &&
+      // The synchronizer holds the core in reset for two edges after the pin rises, and its registers open the port
+      // at the third
+      if (release_edges <= 3 &&
           (m_axi_arvalid !== 1'b0 || m_axi_awvalid !== 1'b0 || m_axi_wvalid !== 1'b0 || m_axi_rready !== 1'b0 ||
            m_axi_bready !== 1'b0))
         fail($sformatf("handshake output high %0d cycles after the core reset pin rose", release_edges));
+      if (release_edges == 4 && (m_axi_rready !== 1'b1 || m_axi_bready !== 1'b1))
+        fail("port not open at the third clk edge after the core reset pin rose");
     end
 
     if (!rst_n) begin
