@@ -21,7 +21,7 @@ names the testbench run or the flow run that covers the finding.
      - One stride-4 patch grid over the level. The vote runs one seam behind: each tile's output moves up and left by
        two pixels, the previous tile's last patch column stays in the vote, and each tile's last patch row goes to
        the seam buffer and is read back by the tile below. One mean for each 4x4 block.
-     - RUN_WORKLOAD: every pixel of every level, seams included, compared with the model
+     - Bench run ``workload``: every pixel of every level, seams included, compared with the model
    * - R2
      - Group 1's first patch issues at cycle 208 while group 0's last patches read template buffer 0 until about
        cycle 284. A window quarter refilled for the next tile can still be read by the last patches of the previous
@@ -29,26 +29,26 @@ names the testbench run or the flow run that covers the finding.
      - major
      - A buffer or window region is freed only when its last reader retires. The template unit finishes a group in
        208 cycles. Each patch carries its own tile's window for the clamp.
-     - RTL assertions in the window (no fill write to a bank read in the same cycle); RUN_MOTION48 against the model
+     - RTL assertions in the window (no fill write to a bank read in the same cycle); bench run ``motion48`` against the model
    * - R3
      - Level 1 has 1,080 lines, so tile row 33 would write lines 1,080 to 1,087 past the buffer, and a firewall
        stops every frame with an error.
      - major
      - No write for pixels outside the image: bursts are shortened at the right edge and dropped below the bottom.
-     - RUN_SIZES: the bench's memory model fails on any strobe outside the flow fields and the seam buffer
+     - Bench run ``sizes``: the bench's memory model fails on any strobe outside the flow fields and the seam buffer
    * - R4
      - One shared iterative reciprocal would need 64 inverse Hessians and up to 1,088 vote normalizations a tile,
        over 2,300 cycles, and a mean for each pixel breaks the two-camera rate.
      - critical
      - A reciprocal in the template unit (64 a tile, at most 24 cycles each) and one in the vote (one mean a
        block, at most 12 cycles each).
-     - RTL assertion on each reciprocal's result time; RUN_WORKLOAD figure ``tile_cycles``
+     - RTL assertion on each reciprocal's result time; bench run ``workload`` figure ``tile_cycles``
    * - R5
      - 174 short read bursts a tile with 16 outstanding keep up only to a 186-cycle round trip; at 300 ns a tile
        takes about 3,900 cycles.
      - major
      - Up to 64 read bursts outstanding; the workload runs with a 400-cycle read round trip.
-     - RUN_WORKLOAD at 400 cycles of read latency with random back-pressure
+     - Bench run ``workload`` at 400 cycles of read latency with random back-pressure
    * - R6
      - An SLVERR arrives with 15 bursts outstanding and a write burst half sent, or ``rst_n`` alone asserts in
        mid-traffic. AXI4 has no abort, so stale R beats and W data corrupt the next job or hang the port.
@@ -56,20 +56,20 @@ names the testbench run or the flow run that covers the finding.
      - On an error the managers keep RREADY and BREADY high, finish write bursts with strobes cleared, and wait for
        nothing outstanding before the error status, the interrupt and a new START. A core reset needs the memory
        side reset with it, or a stop request and the idle status first.
-     - RUN_ERRORS, RUN_CORE_RESET, RUN_STOP_RESET
+     - Bench runs ``read_error``, ``write_error``, ``core_reset`` and ``stop_reset``
    * - R7
      - ``cfg_rst_n`` alone asserts while the last write response of level 1 arrives; the done event is lost in the
        reset status flops and software waits for ever.
      - critical
      - Busy, done and error are sticky levels in the core domain, cleared by the next START or an explicit clear.
        The configuration domain derives the status and ``irq`` from them.
-     - RUN_CFG_RESET
+     - Bench run ``cfg_reset``
    * - R8
      - A packed level-4 flow field has a 960-byte stride, so the 128-byte burst of line 17 crosses the 4 KB
        boundary at byte 16,384, which AXI4 forbids.
      - critical
      - Both managers split bursts at 4 KB; bases and strides are multiples of 16 bytes.
-     - RUN_STRIDE960: the memory model fails on any burst that crosses 4 KB
+     - Bench run ``stride960``: the memory model fails on any burst that crosses 4 KB
    * - R9
      - With four lanes a row takes two cycles and the loop takes 31 cycles, against the required 24.
      - minor
@@ -89,11 +89,12 @@ names the testbench run or the flow run that covers the finding.
      - major
      - The active window is centred on the tile moved by the mean of its starting flows, in a target store
        addressed by image coordinates modulo 128.
-     - RUN_MOTION48: flows compared with the model and ``CLAMP_COUNT`` compared with the model's
+     - Bench run ``motion48``: flows and ``CLAMP_COUNT`` compared with the model's. The count is not zero (281),
+       because the patches whose motion carries them past the image's right edge clamp as specified
    * - R12
      - A reference line starts at byte 13 of an AXI word, so 38 bytes span four beats; stored raw a tile needs
        152 words, and two halves do not fit in 256.
      - minor
      - The fetch unit realigns each line to three words, with edge replication.
-     - RUN_WORKLOAD and RUN_SIZES: template rows at the image's left and top edges are covered by the flow
+     - Bench runs ``workload`` and ``sizes``: template rows at the image's left and top edges are covered by the flow
        comparison with the model
