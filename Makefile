@@ -122,7 +122,7 @@ ci-model:
 	$(PYTHON) -m pytest -q model/test_model.py
 
 ci-function:
-	signoff run signoff/schorl_ofe.toml --only lock,design,bench,mutants -j 8 --out $(CI_OUT)/function
+	signoff run signoff/schorl_ofe.toml --only lock,design,bench,coverage,mutants -j 8 --out $(CI_OUT)/function
 
 ci-place: place
 
