@@ -19,9 +19,33 @@ module ofe_reset_sync (
   end
 
   // take the reset pin directly in scan test
-  assign rst = test_mode ? !reset_n : !stages[1];
+  // The bypass is an instantiated AND-OR cell, so that test_mode at 0 blocks the pin at one gate input. Synthesis
+  // had merged both selects into one cell with a redundant term, which left the pin in every register's reset cone.
+  logic test_off;
+  logic reset_pin;
+  logic released;
+  logic active_n;
+
+  assign test_off  = !test_mode;
+  assign reset_pin = !reset_n;
+  assign released  = stages[1];
+  assign active_n  = !released;
+
+  AO22x1_ASAP7_75t_R u_rst_select (
+    .A1(test_mode),
+    .A2(reset_pin),
+    .B1(test_off),
+    .B2(active_n),
+    .Y (rst)
+  );
 
   // Drive the port handshake gates from a net of their own, so that they stay off the reset's wide buffer tree.
-  assign active = test_mode ? reset_n : stages[1];
+  AO22x1_ASAP7_75t_R u_active_select (
+    .A1(test_mode),
+    .A2(reset_n),
+    .B1(test_off),
+    .B2(released),
+    .Y (active)
+  );
 
 endmodule

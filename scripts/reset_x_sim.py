@@ -38,8 +38,15 @@ def main():
     sources = os.path.join(args.work, "sources.f")
     with open(sources, "w") as out:
         out.write("\n".join(rtl + MODELS + [BENCH]) + "\n")
+    # take the kit's cell models for the cells that the RTL instantiates
+    kit_models = sorted(glob.glob(os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "asap7", "verilog",
+                                               "stdcell", "*.v")))
+    if not kit_models:
+        print("FAIL: no kit cell models under $FLOW_HOME/platforms/asap7/verilog/stdcell")
+        return 1
     libraries = os.path.join(args.work, "libraries.f")
-    open(libraries, "w").close()
+    with open(libraries, "w") as out:
+        out.write("\n".join(kit_models) + "\n")
     print(f"simulating {design['top']} from {len(rtl)} RTL files in four states", flush=True)
 
     # run the bench
