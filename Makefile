@@ -9,13 +9,14 @@ include tools/tools.mk
 DESIGN ?= design.json
 BUILD ?= build/flow
 PYTHON ?= python3
+PYTHON_EXE ?= python3
 FUNC_SDC := constraints/func.sdc
 FLOW_COMMON := flow/common.tcl flow/settings.tcl
 
 TOP := $(shell $(PYTHON) -c "import json; print(json.load(open('$(DESIGN)'))['top'])" 2>/dev/null)
 RTL_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(DESIGN)'))['files']))" 2>/dev/null)
 
-.PHONY: synth floorplan scan place early check-floorplan test-check-floorplan equivalence FORCE
+.PHONY: synth floorplan scan place clock route early check-floorplan test-check-floorplan equivalence FORCE
 
 # Record a stage's inputs by content, so that a stage reruns only when one of them changes
 define stamp
@@ -57,14 +58,83 @@ $(BUILD)/scan.inputs: $(BUILD)/floorplan.odb flow/scan.tcl $(FLOW_COMMON) $(FUNC
 $(BUILD)/place.inputs: $(BUILD)/scan.odb flow/place.tcl $(FLOW_COMMON) $(FUNC_SDC) tools/tools.mk FORCE
 	$(stamp)
 
+# build the clock trees, route, repair and finish
+clock: $(BUILD)/clock.def
+route: $(BUILD)/route.def
+eco: $(BUILD)/eco.def
+final: $(BUILD)/final.gds $(BUILD)/reports/final.png
+
+$(BUILD)/clock.inputs: $(BUILD)/place.odb flow/clock.tcl $(FLOW_COMMON) $(FUNC_SDC) tools/tools.mk FORCE
+	$(stamp)
+
+$(BUILD)/route.inputs: $(BUILD)/clock.odb flow/route.tcl $(FLOW_COMMON) $(FUNC_SDC) tools/tools.mk FORCE
+	$(stamp)
+
+$(BUILD)/eco.inputs: $(BUILD)/route.odb flow/eco.tcl $(FLOW_COMMON) $(FUNC_SDC) tools/tools.mk FORCE
+	$(stamp)
+
+$(BUILD)/final.inputs: $(BUILD)/eco.odb flow/finish.tcl $(FLOW_COMMON) tools/tools.mk FORCE
+	$(stamp)
+
+$(BUILD)/final.odb $(BUILD)/final.def: $(BUILD)/final.inputs
+	@mkdir -p $(BUILD)/logs
+	@echo "stage finish in $(BUILD)"
+	THREADS=$(THREADS) BUILD_DIR=$(BUILD) $(PNR_RUN) flow/finish.tcl 2>&1 | tee $(BUILD)/logs/finish.log
+
 $(BUILD)/%.odb $(BUILD)/%.def: $(BUILD)/%.inputs
 	@mkdir -p $(BUILD)/logs
 	@echo "stage $* in $(BUILD)"
-	BUILD_DIR=$(BUILD) NETLIST=$(BUILD)/synth.v SDC=$(FUNC_SDC) $(PNR_RUN) flow/$*.tcl 2>&1 | tee $(BUILD)/logs/$*.log
+	THREADS=$(THREADS) BUILD_DIR=$(BUILD) NETLIST=$(BUILD)/synth.v SDC=$(FUNC_SDC) $(PNR_RUN) flow/$*.tcl 2>&1 | tee $(BUILD)/logs/$*.log
 	@if grep -E "STA-[0-9]+\] .*(not found|does nothing)" $(BUILD)/logs/$*.log; then echo "constraints that match nothing"; exit 1; fi
 
 $(BUILD)/reports/place.png: $(BUILD)/place.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$@ openroad -exit flow/picture.tcl > $(BUILD)/logs/picture.log 2>&1
+
+# stream the GDS
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+STREAM_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach flavor,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
+  $(foreach macro,fakeram_256x128 fakeram7_64x256 fakeram_256x64 fakeregfile_128x64,$(PLATFORM_DIR)/lef/$(macro).lef)
+STREAM_CELLS := $(foreach flavor,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
+
+$(BUILD)/final.gds: $(BUILD)/final.def flow/stream.py
+	$(PYTHON_EXE) flow/stream.py --def $< --gds $@ --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --lef $(STREAM_LEFS) --cells $(STREAM_CELLS) 2>&1 | tee $(BUILD)/logs/stream.log
+
+$(BUILD)/reports/final.png: $(BUILD)/final.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$@ WIRES=1 RESOLUTION=0.6 openroad -exit flow/picture.tcl > $(BUILD)/logs/final_picture.log 2>&1
+
+# write the hand-off views, each Liberty corner in a session of its own
+VIEWS := build/views
+.PHONY: views
+
+views: $(BUILD)/final.gds
+	@mkdir -p $(VIEWS)
+	grep -v set_driving_cell $(FUNC_SDC) > $(VIEWS)/view.sdc
+	THREADS=$(THREADS) BUILD_DIR=$(BUILD) VIEWS_DIR=$(VIEWS) VIEW=abstract $(PNR_RUN) flow/views.tcl 2>&1 | tee $(BUILD)/logs/views.log
+	for corner in SS FF; do \
+	  THREADS=$(THREADS) BUILD_DIR=$(BUILD) VIEWS_DIR=$(VIEWS) VIEW=liberty KIT_CORNER=$$corner $(PNR_RUN) flow/views.tcl 2>&1 \
+	    | tee $(BUILD)/logs/views_$$corner.log; \
+	done
+	cp $(BUILD)/final.gds $(VIEWS)/schorl_ofe.gds
+	@ls -l $(VIEWS)
+
+# run the whole sign-off and the project's own checks
+SIGNOFF_OUT := build/signoff/full
+SIGNOFF_JOBS ?= 4
+.PHONY: signoff check-final clock-report
+
+check-final: $(BUILD)/final.def
+	$(PYTHON) scripts/check_floorplan.py --def $< --settings flow/settings.tcl --final
+
+clock-report: $(BUILD)/final.def
+	THREADS=$(THREADS) BUILD_DIR=$(BUILD) SDC=$(FUNC_SDC) $(PNR_RUN) scripts/clock_report.tcl 2>&1 | tee $(BUILD)/logs/clock_report.log
+
+signoff: final
+	status=0; \
+	{ signoff run signoff/schorl_ofe.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) | tee $(BUILD)/logs/signoff.log; } || status=1; \
+	$(MAKE) --no-print-directory check-final || status=1; \
+	$(MAKE) --no-print-directory clock-report || status=1; \
+	exit $$status
 
 # check constraints and taps on the placed design
 early: $(BUILD)/place.def

@@ -3,8 +3,9 @@
 source [file join [file dirname [info script]] settings.tcl]
 set_thread_count $threads
 
-# Read the technology, cells and macros, and the slow-corner timing views
-proc read_platform {{flavors {}}} {
+# Read the technology, cells and macros, and the timing views of one corner or of several
+# With corners given as {name kit_corner ...}, each corner gets its own views and the macros' typical view
+proc read_platform {{flavors {}} {corners {}}} {
   global platform_dir tech_lef cell_lefs macro_names lib_corner vt_flavors
   if {![llength $flavors]} { set flavors $vt_flavors }
   read_lef $tech_lef
@@ -12,14 +13,21 @@ proc read_platform {{flavors {}}} {
   foreach macro $macro_names { read_lef $platform_dir/lef/$macro.lef }
 
   set lib_dir $platform_dir/lib/NLDM
-  foreach vt $flavors {
-    read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_${lib_corner}_nldm_211120.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${lib_corner}_nldm_220122.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_${lib_corner}_nldm_211120.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${lib_corner}_nldm_211120.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${lib_corner}_nldm_220123.lib
+  if {[llength $corners]} {
+    define_corners {*}[dict keys $corners]
   }
-  foreach macro $macro_names { read_liberty $lib_dir/$macro.lib }
+  set kit_corners [expr {[llength $corners] ? $corners : [list {} $lib_corner]}]
+  dict for {corner kit_corner} $kit_corners {
+    set option [expr {$corner eq "" ? {} : [list -corner $corner]}]
+    foreach vt $flavors {
+      read_liberty {*}$option $lib_dir/asap7sc7p5t_AO_${vt}_${kit_corner}_nldm_211120.lib.gz
+      read_liberty {*}$option $lib_dir/asap7sc7p5t_INVBUF_${vt}_${kit_corner}_nldm_220122.lib.gz
+      read_liberty {*}$option $lib_dir/asap7sc7p5t_OA_${vt}_${kit_corner}_nldm_211120.lib.gz
+      read_liberty {*}$option $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${kit_corner}_nldm_211120.lib.gz
+      read_liberty {*}$option $lib_dir/asap7sc7p5t_SEQ_${vt}_${kit_corner}_nldm_220123.lib
+    }
+    foreach macro $macro_names { read_liberty {*}$option $lib_dir/$macro.lib }
+  }
 }
 
 # Set wire parasitics and the cells that repair may not use
@@ -47,3 +55,28 @@ proc save_stage {name} {
 
 set build_dir $::env(BUILD_DIR)
 file mkdir $build_dir/reports
+
+# Add the flow's own hold margin at the SRAM clock pins
+# Hold into the fakeram pins needs about 50 ps more than the registers at every corner, so repair aims further there
+proc set_flow_margins {} {
+  global macro_hold_margin
+  set pins [get_pins {*u_macro/clk *u_macro/wclk *u_macro/rclk}]
+  if {[llength $pins] != 10} { error "expected 10 macro clock pins, found [llength $pins]" }
+  set_clock_uncertainty -hold $macro_hold_margin $pins
+}
+
+# Return the worst slack of one corner in ps
+proc corner_slack {corner side} {
+  foreach scene [sta::scenes] {
+    if {[$scene name] eq $corner} { return [sta::time_sta_ui [sta::worst_slack_scene $scene $side]] }
+  }
+  error "no corner $corner"
+}
+
+# Return the total negative slack of one corner in ps
+proc corner_tns {corner side} {
+  foreach scene [sta::scenes] {
+    if {[$scene name] eq $corner} { return [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]] }
+  }
+  error "no corner $corner"
+}

@@ -64,8 +64,33 @@ proc macro_at {path} {
 }
 
 # Place a macro by its lower-left corner in microns
-proc put_macro {path x y orientation} {
+# The corner moves to the nearest position that puts the M4 pins on M4 tracks, so the router can reach them
+# With clear_pins, the corner also moves west until no M5 track crosses the pins, for pins too close for a via each
+proc put_macro {path x y orientation {toward down} {clear_pins 0}} {
+  global m4_track_offset m4_track_pitch m5_track_offset m5_track_pitch
   set inst [macro_at $path]
+  set dbu [[ord::get_db_block] getDefUnits]
+  set master [$inst getMaster]
+  set pin ""
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[[$box getTechLayer] getName] eq "M4" && $pin eq ""} { set pin $box }
+      }
+    }
+  }
+  set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2.0 / $dbu}]
+  set steps [expr {($y + $pin_y - $m4_track_offset) / $m4_track_pitch}]
+  set steps [expr {$toward eq "up" ? ceil($steps - 1e-6) : floor($steps + 1e-6)}]
+  set y [expr {$m4_track_offset + $steps * $m4_track_pitch - $pin_y}]
+  if {$clear_pins} {
+    set pin_width [expr {([$pin xMax] - [$pin xMin]) / double($dbu)}]
+    set pin_left [expr {$orientation eq "MY" ? [$master getWidth] / double($dbu) - [$pin xMax] / double($dbu) : [$pin xMin] / double($dbu)}]
+    set clear [expr {($m5_track_pitch - $pin_width) / 2}]
+    set residue [expr {fmod($x + $pin_left - $m5_track_offset - $clear, $m5_track_pitch)}]
+    if {$residue < 0} { set residue [expr {$residue + $m5_track_pitch}] }
+    set x [expr {round(($x - $residue) * 1000) / 1000.0}]
+  }
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
   return $inst
 }
@@ -89,8 +114,9 @@ set x $core_left
 put_macro u_template.u_ref_mem $x [expr {$core_top - $bank_height}] MY
 set x [expr {$x + $bank_width + $template_channel}]
 set template_x $x
-put_macro u_template.u_tmpl_mem_0 $x [expr {$core_top - $template_height}] R0
-put_macro u_template.u_tmpl_mem_1 $x [expr {$core_top - 2 * $template_height - $macro_spacing}] R0
+set upper [put_macro u_template.u_tmpl_mem_0 $x [expr {$core_top - $template_height}] R0]
+set upper_bottom [expr {[[$upper getBBox] yMin] / double($dbu)}]
+put_macro u_template.u_tmpl_mem_1 $x [expr {$upper_bottom - $template_height - $macro_spacing}] R0
 set x [expr {$x + $template_width + $macro_spacing}]
 
 # place the target bank pairs
@@ -116,8 +142,8 @@ if {$banks_right > [lindex $keepout 0] - $pin_keep_clear} {
 # place the east column
 lassign [macro_size u_sched.u_patch_mem] patch_width patch_height
 lassign [macro_size u_vote.u_outq_mem] queue_width queue_height
-put_macro u_sched.u_patch_mem [expr {$core_right - $patch_width}] $core_bottom R0
-put_macro u_vote.u_outq_mem [expr {$core_right - $patch_width - $macro_spacing - $queue_width}] $core_bottom R0
+put_macro u_sched.u_patch_mem [expr {$core_right - $patch_width}] $core_bottom R0 up
+put_macro u_vote.u_outq_mem [expr {$core_right - $patch_width - $macro_spacing - $queue_width}] $core_bottom R0 up 1
 
 # lock macros
 foreach inst [$block getInsts] {

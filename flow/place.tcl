@@ -34,6 +34,10 @@ lassign [tree_size [[$block findBTerm scan_en] getNet] 0] buffers levels fanout
 puts "scan_en tree: $buffers buffers in $levels levels, largest fanout $fanout"
 if {$fanout > $scan_en_fanout} { error "scan_en tree has a net with $fanout loads, over $scan_en_fanout" }
 
+# buffer the ports
+# Every switching port gets a cell of its own, so its load and drive do not depend on the logic behind it
+buffer_ports
+
 # repair slew, load and setup
 estimate_parasitics -placement
 repair_design

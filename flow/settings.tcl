@@ -8,7 +8,7 @@ set macro_names {fakeram_256x128 fakeram7_64x256 fakeram_256x64 fakeregfile_128x
 set lib_corner SS
 set vt_flavors {LVT RVT}
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ*}
-set threads 4
+set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 
 # floorplan
 set utilization 0.54
@@ -25,6 +25,10 @@ set fence_share 0.08
 set fence_members u_sched.u_patch_rf.g_entry*
 set south_band 15.0
 set fence_fill 0.45
+set m4_track_offset 0.012
+set m4_track_pitch 0.048
+set m5_track_offset 0.012
+set m5_track_pitch 0.048
 
 # pins
 set pin_layer_horizontal M4
@@ -67,5 +71,39 @@ set place_density 0.62
 set place_seed 1
 set repair_vt_flavors {LVT RVT SLVT}
 set slvt_cap 0.25
+set final_utilization 0.70
 set unit_report_slack 100
 set route_adjustment 0.3
+
+# timing corners for repair
+set timing_corners {slow SS fast FF}
+
+# clock trees
+set clock_wire_layer M5
+set cts_root_buffer BUFx16f_ASAP7_75t_L
+set cts_buffers {BUFx12f_ASAP7_75t_L}
+set cts_leaf_buffer BUFx12f_ASAP7_75t_L
+set cts_max_skew 25
+set clock_balance_tolerance 5
+set balance_cells {BUFx12f_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx2_ASAP7_75t_L}
+set clock_setup_margin 10
+set clock_hold_margin 10
+set macro_hold_margin 10
+set hold_buffer_percent 20
+set macro_clock_buffer BUFx12f_ASAP7_75t_L
+set macro_buffer_delay 30
+set clock_wire_delay 0.3
+set port_register_window 30
+
+# routing
+set route_congestion_iterations 100
+set route_setup_margin 5
+set route_hold_margin 5
+set droute_iterations 64
+set droute_retries 3
+set routed_repair_rounds 2
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# ECO
+set eco_setup_margin 0
+set eco_hold_margin 5

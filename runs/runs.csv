@@ -6,3 +6,9 @@ r03a,place,-61.9,-950.8,14.1,9,,11444.6,74381,uncommitted
 r03b,place,16.0,0.0,17.9,13,,11439.0,74131,uncommitted
 r04,place,15.1,0.0,12.5,18,,11226.7,72138,uncommitted
 r05,place,-37.0,-249.9,12.5,,,,,uncommitted
+r06a,clock,1.7,0.0,2.4,,,,,uncommitted
+r06b,clock,22.4,0.0,9.3,,,,,uncommitted
+r07a,route,,,,0,,,,uncommitted
+r07b,route,19.7,0.0,8.8,0,343,,,uncommitted
+r07c,route,30.1,0.0,9.9,0,0,,,uncommitted
+r08,final,60.9,0.0,7.3,0,0,12170.0,77994,uncommitted

@@ -230,6 +230,7 @@ def main():
     parser = argparse.ArgumentParser(description="Hold a placed design to the floorplan and scan targets.")
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--settings", required=True)
+    parser.add_argument("--final", action="store_true", help="the routed design, held to the final utilization ceiling")
     arguments = parser.parse_args()
 
     print(f"reading {arguments.settings} and {arguments.def_file}", flush=True)
@@ -282,10 +283,22 @@ def main():
             width, height = masters[master]["size"]
             cell_area += width * height
         share = cell_area / core_area
+        if arguments.final:
+            ceiling = float(settings["final_utilization"][0])
+            return share <= ceiling, f"{100 * share:.1f}% of {core_area:.0f} um2 after routing (at most {100 * ceiling:.0f}%)"
         target = float(settings["utilization"][0])
         tolerance = float(settings["utilization_tolerance"][0])
         return abs(share - target) <= tolerance, f"{100 * share:.1f}% of {core_area:.0f} um2 (target {100 * target:.0f}% +- {100 * tolerance:.0f})"
     check.run("utilization", utilization_check)
+
+    def slvt_check():
+        cells = [master for master, place in components.values()
+                 if not masters[master]["class"].startswith(FILL_CLASSES + ("BLOCK",))]
+        slvt = [master for master in cells if master.endswith("_SL")]
+        share = len(slvt) / len(cells)
+        cap = float(settings["slvt_cap"][0])
+        return share <= cap, f"{len(slvt)} of {len(cells)} cells are SLVT ({100 * share:.1f}%, at most {100 * cap:.0f}%)"
+    check.run("SLVT share", slvt_check)
 
     def keepout_check():
         misses = []
@@ -512,7 +525,7 @@ def main():
         return not misses, "; ".join(misses[:5]) or "signal pins and wires on M1 to M7"
     check.run("routing layers", layers_check)
 
-    print(f"{check.failed} of 9 checks failed" if check.failed else "all 9 checks passed", flush=True)
+    print(f"{check.failed} of 10 checks failed" if check.failed else "all 10 checks passed", flush=True)
     return 1 if check.failed else 0
 
 

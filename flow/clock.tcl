@@ -1,0 +1,171 @@
+# Clock trees of schorl_ofe
+
+source [file join [file dirname [info script]] common.tcl]
+
+# read design
+read_platform $repair_vt_flavors $timing_corners
+read_db $build_dir/place.odb
+setup_timing $::env(SDC)
+set_layers
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+
+# estimate clock wires on M5
+# The platform's estimate of 51 ohm/um is for the lower layers, and the trees are routed higher
+set_wire_rc -clock -layer $clock_wire_layer
+estimate_parasitics -placement
+
+# detach the macro clock pins
+# The tree builder would put the nine macros on a tree of their own, far earlier than their registers
+set macro_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] && [$iterm getSigType] ne "CLOCK"} continue
+    if {[lsearch -exact {clk wclk rclk} [[$iterm getMTerm] getName]] < 0} continue
+    lappend macro_clocks [list $iterm [$iterm getNet]]
+    $iterm disconnect
+  }
+}
+puts "detached [llength $macro_clocks] macro clock pins"
+
+# build the trees
+clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -sink_clustering_buffer $cts_leaf_buffer \
+  -max_skew $cts_max_skew -apply_ndr none
+
+# hang the macros on the register tree
+# A fakeram clock pin loads its wire heavily, so each macro gets a buffer of its own at the pin, fed from the
+# ungated tree net whose arrival plus the way to the macro comes nearest the mean register latency
+proc tree_nets {source} {
+  set nets {}
+  set stack [list $source]
+  while {[llength $stack]} {
+    set net [lindex $stack end]
+    set stack [lrange $stack 0 end-1]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {[regexp {^(BUF|CKBUF|HB)} [[$inst getMaster] getName]]} {
+        set next [[$inst findITerm Y] getNet]
+        lappend nets $next
+        lappend stack $next
+      }
+    }
+  }
+  return $nets
+}
+
+# Return the mean rising arrival at a pin at the slow corner, in ps
+proc rise_arrival {pin} {
+  with_output_to_variable text [list report_arrival -scene slow -digits 3 $pin]
+  if {![regexp {\^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} { error "no arrival at [get_full_name $pin]" }
+  expr {($early + $late) / 2}
+}
+
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+estimate_parasitics -placement
+set target [mean_clock_arrival clk slow]
+set buffer_master [[ord::get_db] findMaster $macro_clock_buffer]
+set index 0
+foreach item $macro_clocks {
+  lassign $item iterm root
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set macro [$iterm getInst]
+  set best ""
+  set best_error 1e12
+  foreach net [tree_nets $root] {
+    set driver [$net getFirstOutput]
+    lassign [$driver getAvgXY] found x y
+    set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
+    set driver_pin [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+    set estimate [expr {[rise_arrival $driver_pin] + $macro_buffer_delay + $clock_wire_delay * $distance}]
+    if {abs($estimate - $target) < $best_error} {
+      set best $net
+      set best_error [expr {abs($estimate - $target)}]
+      set best_estimate $estimate
+    }
+  }
+  if {$best eq ""} { error "no tree net of [$root getName] for [$macro getName]" }
+  set buffer [odb::dbInst_create $block $buffer_master macro_clock_buffer_$index]
+  set side [expr {[lsearch -exact {MY R180} [$macro getOrient]] >= 0 ? 1 : -1}]
+  $buffer setLocation [expr {round($pin_x + $side * 3.0 * $dbu)}] [expr {round($pin_y)}]
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block macro_clock_net_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $best
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  incr index
+  puts [format "%s/%s from %s, estimated %.1f ps against a mean of %.1f ps" [$macro getName] \
+    [[$iterm getMTerm] getName] [$best getName] $best_estimate $target]
+}
+global_connect
+detailed_placement
+
+# report the trees before balancing
+proc clock_means {} {
+  set means {}
+  foreach clock {clk cfg_clk} { dict set means $clock [mean_clock_arrival $clock slow] }
+  return $means
+}
+estimate_parasitics -placement
+set means [clock_means]
+puts [format "mean insertion at the slow corner: clk %.1f ps, cfg_clk %.1f ps" \
+  [dict get $means clk] [dict get $means cfg_clk]]
+
+# balance cfg_clk against clk
+# Both clocks come edge-aligned from one PLL, so the shorter tree gets delay cells at its root, largest first,
+# and a cell that would leave the means further apart than before is taken back
+set gap [expr {[dict get $means clk] - [dict get $means cfg_clk]}]
+set earlier [expr {$gap > 0 ? "cfg_clk" : "clk"}]
+set cells $balance_cells
+set step 0
+while {abs($gap) > $clock_balance_tolerance && [llength $cells]} {
+  set root [[$block findBTerm $earlier] getNet]
+  begin_trial
+  insert_buffer -net [$root getName] -buffer_cell [lindex $cells 0] -buffer_name ${earlier}_balance_$step \
+    -net_name ${earlier}_balance_net_$step
+  estimate_parasitics -placement
+  set trial_means [clock_means]
+  set trial_gap [expr {[dict get $trial_means clk] - [dict get $trial_means cfg_clk]}]
+  if {abs($trial_gap) < abs($gap)} {
+    end_trial -keep
+    set means $trial_means
+    set gap $trial_gap
+    incr step
+  } else {
+    end_trial -undo
+    set cells [lrange $cells 1 end]
+  }
+}
+detailed_placement
+puts [format "balanced with %d cells: clk %.1f ps, cfg_clk %.1f ps" $step \
+  [dict get $means clk] [dict get $means cfg_clk]]
+
+# take the constraints again
+# Port budgets now count from the mean arrival at the registers
+read_sdc $::env(SDC)
+set_flow_margins
+estimate_parasitics -placement
+
+# repair after the tree
+repair_design
+repair_timing -setup -setup_margin $clock_setup_margin
+repair_timing -hold -hold_margin $clock_hold_margin -max_buffer_percent $hold_buffer_percent
+detailed_placement
+check_placement
+estimate_parasitics -placement
+save_stage clock
+
+# report timing at both corners
+set reports $build_dir/reports
+report_clock_skew > $reports/clock_skew.rpt
+report_checks -path_delay max -corner slow -group_path_count 20 -fields {slew cap fanout} -digits 1 > $reports/clock_setup.rpt
+report_checks -path_delay min -corner fast -group_path_count 20 -digits 1 > $reports/clock_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/clock_electrical.rpt
+set means [clock_means]
+puts [format "clock stage: setup WNS %.1f ps, TNS %.1f ps at slow, hold WNS %.1f ps at fast, hold WNS %.1f ps at slow" \
+  [corner_slack slow max] [corner_tns slow max] [corner_slack fast min] [corner_slack slow min]]
+puts [format "mean insertion at the slow corner: clk %.1f ps, cfg_clk %.1f ps" \
+  [dict get $means clk] [dict get $means cfg_clk]]
