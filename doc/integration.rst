@@ -39,7 +39,10 @@ Clocks
 ``clk`` (842 ps) and ``cfg_clk`` (``clk`` divided by two) must come from the same PLL and arrive edge-aligned at the
 block's pins, which sit together at the middle of the south edge. The crossing between them inside the block is
 synchronous and has no synchronizer. Both trees are built to the same insertion delay, which the Liberty views carry
-as the clock pins' latency. Balance the SoC's clock tree against it. The port budgets (340 ps on ``m_axi_*``, 925 ps
+as the clock pins' latency. Balance the SoC's clock tree against it. In the views of run r08 the insertion delay is
+205.5 ps for ``clk`` and 223.2 ps for ``cfg_clk`` at the slow corner, and 131.0 ps and 132.5 ps at the fast corner.
+The two trees differ by 17.7 ps at the slow corner, because the balancing used the ports' driving cell, which the
+views leave out. The port budgets (340 ps on ``m_axi_*``, 925 ps
 on ``s_axil_*`` and 420 ps on ``irq``) count from the mean clock arrival at the block's registers.
 
 Resets and test
