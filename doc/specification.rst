@@ -387,8 +387,8 @@ so that shifting never writes a memory.
 Size
 ----
 
-The plan of record estimated 52,000 placed cells. The first synthesis at the slow corner gave 68,339 cells with
-eight lanes (14,483 of them registers), and placement 72,138. The iteration loop takes about 27,000 of them, and
+The plan of record estimated 52,000 placed cells. The first synthesis at the slow corner gave 69,807 cells with
+eight lanes (14,579 of them registers), and placement about 73,000. The iteration loop takes about 27,000 of them, and
 the template unit, the vote and the fetch unit are each close to twice their planned share. Four lanes would save
 about 6,000 cells in the lanes, reduction and scheduler, which leaves the block near 62,000 cells, still far from the
 plan, while it would break the 24-cycle loop and double the tile time. ``LANES`` therefore stays at 8, and the planned
