@@ -6,6 +6,12 @@ create_clock -name clk -period 842 [get_ports clk]
 create_clock -name cfg_clk -period 1684 -waveform {0 842} [get_ports cfg_clk]
 set_clock_uncertainty -setup 25 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
+# The two pins come from separate branches of the SoC's clock tree, so paths between them also take the 30 ps of
+# pin-to-pin skew that the integration notes allow
+set_clock_uncertainty -setup 55 -from [get_clocks clk] -to [get_clocks cfg_clk]
+set_clock_uncertainty -setup 55 -from [get_clocks cfg_clk] -to [get_clocks clk]
+set_clock_uncertainty -hold 38 -from [get_clocks clk] -to [get_clocks cfg_clk]
+set_clock_uncertainty -hold 38 -from [get_clocks cfg_clk] -to [get_clocks clk]
 
 # derate for on-chip variation
 set_timing_derate -early -cell_delay 0.95

@@ -340,7 +340,10 @@ Clocks
 
 The SoC divides ``clk`` by two in the same PLL and delivers both clocks edge-aligned at the block's pins, which sit
 together at the middle of the south edge. The crossing between the two domains is synchronous and fully timed, and
-has no synchronizer. Both trees are built to the same insertion delay. The configuration unit sends START, STOP and
+has no synchronizer. Because the two pins come from separate branches of the SoC's clock tree, their rising edges may
+differ by up to 30 ps either way, and every path between the domains is timed with that much more setup and hold
+uncertainty (55 ps and 38 ps in place of 25 ps and 8 ps). The SoC must keep its pin-to-pin skew within that bound.
+Both trees are built to the same insertion delay. The configuration unit sends START, STOP and
 the status clears as pulses one ``cfg_clk`` cycle long, whose rising edge the core detects, and the core returns its
 status as levels.
 
