@@ -75,7 +75,8 @@ set_output_delay {*}$config -max 925 [get_ports {scan_out[15]}]
 set_output_delay {*}$config -min 0 [get_ports {scan_out[15]}]
 
 # bound the resets
-# Each reset asserts at once, through the synchronizer flops to the handshake outputs, and releases through two flops, so it keeps only a bound of one period of its own clock
+# Each reset closes the handshake outputs at once through the synchronizer flops, and reaches the registers only
+# through the synchronizer and two more flops, so it keeps only a bound of one period of its own clock
 set_max_delay 842 -ignore_clock_latency -from [get_ports rst_n]
 set_max_delay 1684 -ignore_clock_latency -from [get_ports cfg_rst_n]
 # The reset synchronizers take the release, so no hold check applies to the raw resets

@@ -53,7 +53,9 @@ Resets and test
 ---------------
 
 ``rst_n`` and ``cfg_rst_n`` may be asserted asynchronously and are released through synchronizers inside the
-block. Assert ``rst_n`` only together with a reset of the memory side of the AXI4 port, or after ``STOP`` and
+block. Hold each low for at least one period of its clock, with the clock running, and drive the valids of the
+port that it resets low as soon as it falls, as the AXI reset rules require: the registers behind a port take the
+reset two edges after the pin falls, although the port closes at once. Assert ``rst_n`` only together with a reset of the memory side of the AXI4 port, or after ``STOP`` and
 ``IDLE``, because AXI4 has no abort. In scan test, set ``test_mode`` to 1, which bypasses the reset synchronizers,
 and shift at up to 100 MHz with ``scan_en`` at 1. Chains 0 to 14 are clocked by ``clk`` and chain 15 by ``cfg_clk``.
 The four reset-synchronizer flops are not on the chains.

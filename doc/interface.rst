@@ -223,11 +223,40 @@ Requests that meet
 Resets
 ------
 
-Each reset is asserted asynchronously and released through a two-flop synchronizer in its own domain. While a
-domain is in reset, its port accepts and offers nothing: every ``valid`` and ``ready`` output of the port is 0 from
-the first ``clk`` or ``cfg_clk`` edge of the reset on. After the pin rises, the synchronizer releases the domain
-at the second rising edge of its clock, and the port's readies rise at the third. An access offered from that edge
-on is accepted normally.
+Each reset pin is asserted asynchronously and released through a two-flop synchronizer in its own domain, and two
+more flops delay the synchronizer's output before it resets the domain's registers. While a domain is in reset, its
+port accepts and offers nothing: every ``valid`` and ``ready`` output of the port falls as soon as the pin falls, and
+is 0 at every ``clk`` or ``cfg_clk`` edge of the reset. The table gives the rest, counted in rising edges of the
+domain's clock from the edge of the pin. A pin that changes within an edge's setup or recovery window can add one
+edge to a count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Event
+     - Edge
+   * - Falls
+     - The domain's reset asserts
+     - Second
+   * - Falls
+     - The domain's registers take their reset values (with ``cfg_rst_n``, ``irq`` falls)
+     - Third
+   * - Rises
+     - The domain leaves reset
+     - Fourth
+   * - Rises
+     - The port's readies rise
+     - Fifth
+
+An access offered from the fifth edge on is accepted normally. The domain counts as in reset from the fall of the pin
+until it leaves reset. Its logic keeps running until its reset asserts, so the SoC side of each port must drive its
+valids low as soon as the pin falls, as the AXI reset rules require. A valid that is still high at the next edge can
+be taken by the logic although the port showed no ready.
+
+You must hold the pin low for at least one period of its clock (842 ps for ``rst_n`` and 1,684 ps for ``cfg_rst_n``),
+so that it is low across a rising edge, and the clock must run. A shorter pulse closes the port for a few cycles and
+may or may not reset the domain.
 
 ``cfg_rst_n`` alone returns every register to its reset value and drops a transfer in progress on the AXI4-Lite
 port. A running job goes on from the copy taken at ``START``, and its ``BUSY``, ``DONE`` and ``ERROR`` status is kept

@@ -357,8 +357,20 @@ Resets
 ``rst_n`` resets the core and is the AXI4 port's ARESETn, and ``cfg_rst_n`` resets the configuration unit and is the
 AXI4-Lite port's ARESETn. Each is asserted asynchronously and released through a two-flop synchronizer in its own
 domain. These four flops are the only flops with an asynchronous reset, because no ASAP7 scan flop has one, and they
-stay off the scan chains. Every other flop has a synchronous reset or none. The handshake outputs of each port are
-gated with the synchronized reset, so no port accepts or offers a transfer while its domain is in reset.
+stay off the scan chains. Every other flop has a synchronous reset or none.
+
+Each synchronizer's output passes through two plain flops, which are scan flops like the rest, and the second of
+them drives every synchronous reset of the domain. The pin falls at any time in the clock cycle, so a reset taken
+straight from the synchronizer could reach some registers one edge before others (a job's START seen while part of
+its registers is already cleared). Static timing does not time that asynchronous path, and a zero-delay simulation
+resets every register at once. Through the two flops the reset asserts and releases on timed paths of one cycle,
+and the first of them resolves a pin that falls close to an edge. The synchronizer holds its output low for at least
+two edges after the pin rises, so a pin held low across one rising edge is enough to reset the domain.
+
+The handshake outputs of each port are gated with the synchronizer's output and with the second plain flop, so a
+port closes as soon as its pin falls and opens only after the registers behind it have left reset. With
+``test_mode`` at 1 the pins reach the resets and the gates directly. The interface description (Resets) gives the
+edge counts and the shortest reset pulse.
 
 Busy, done and error are sticky levels in the core, cleared by the next START or a W1C write. The configuration
 domain derives ``STATUS`` and ``irq`` from them, so that neither a single-cycle event nor a configuration reset can

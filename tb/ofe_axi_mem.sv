@@ -135,7 +135,7 @@ module ofe_axi_mem (
   logic [15:0] w_strb_before;
   logic        w_last_before;
   int          core_reset_edges = 0;
-  int          release_edges = 5;
+  int          release_edges = 7;
   bit          first_reset_done = 0;
 
   function automatic int unsigned next_random();
@@ -501,17 +501,17 @@ module ofe_axi_mem (
         release_edges = 0;
       end
       core_reset_edges = 0;
-      if (release_edges < 5)
+      if (release_edges < 7)
         release_edges++;
 
-      // The synchronizer holds the core in reset for two edges after the pin rises, and its registers open the port
-      // at the third
-      if (release_edges <= 3 &&
+      // The synchronizer and the two delay flops hold the core in reset for four edges after the pin rises, and its
+      // registers open the port at the fifth
+      if (release_edges <= 5 &&
           (m_axi_arvalid !== 1'b0 || m_axi_awvalid !== 1'b0 || m_axi_wvalid !== 1'b0 || m_axi_rready !== 1'b0 ||
            m_axi_bready !== 1'b0))
         fail($sformatf("handshake output high %0d cycles after the core reset pin rose", release_edges));
-      if (release_edges == 4 && (m_axi_rready !== 1'b1 || m_axi_bready !== 1'b1))
-        fail("port not open at the third clk edge after the core reset pin rose");
+      if (release_edges == 6 && (m_axi_rready !== 1'b1 || m_axi_bready !== 1'b1))
+        fail("port not open at the fifth clk edge after the core reset pin rose");
     end
 
     if (!rst_n) begin

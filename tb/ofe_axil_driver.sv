@@ -46,7 +46,7 @@ module ofe_axil_driver (
   // monitor state
   int          aw_taken, w_taken, b_taken, ar_taken, r_taken;
   int          reset_edges = 0;
-  int          release_edges = 5;
+  int          release_edges = 7;
   bit          first_reset_done = 0;
   logic        b_waiting, r_waiting;
   logic [1:0]  bresp_before, rresp_before;
@@ -311,17 +311,17 @@ module ofe_axil_driver (
         release_edges = 0;
       end
       reset_edges = 0;
-      if (release_edges < 5)
+      if (release_edges < 7)
         release_edges++;
 
-      // The synchronizer holds the port in reset for two edges after the pin rises, and its registers open it at
-      // the third
-      if (release_edges <= 3 &&
+      // The synchronizer and the two delay flops hold the port in reset for four edges after the pin rises, and its
+      // registers open it at the fifth
+      if (release_edges <= 5 &&
           (s_axil_awready !== 1'b0 || s_axil_wready !== 1'b0 || s_axil_bvalid !== 1'b0 ||
            s_axil_arready !== 1'b0 || s_axil_rvalid !== 1'b0))
         fail($sformatf("handshake output high %0d cycles after the configuration reset pin rose", release_edges));
-      if (release_edges == 4 && (s_axil_awready !== 1'b1 || s_axil_wready !== 1'b1 || s_axil_arready !== 1'b1))
-        fail("port not open at the third cfg_clk edge after the configuration reset pin rose");
+      if (release_edges == 6 && (s_axil_awready !== 1'b1 || s_axil_wready !== 1'b1 || s_axil_arready !== 1'b1))
+        fail("port not open at the fifth cfg_clk edge after the configuration reset pin rose");
       if ($isunknown({s_axil_awready, s_axil_wready, s_axil_bvalid, s_axil_arready, s_axil_rvalid}))
         fail("unknown valid or ready output");
 

@@ -695,11 +695,11 @@ module schorl_ofe_tb;
     #(skew);
   endtask
 
-  // Release a reset pin on a cfg_clk edge and wait for its synchronizer
+  // Release a reset pin on a cfg_clk edge and wait for its synchronizer and delay flops
   task automatic release_config_reset();
     cfg_cycles(1);
     cfg_rst_n = 1;
-    cfg_cycles(2);
+    cfg_cycles(4);
     u_register_port.start_at_once = 1;
   endtask
 
@@ -832,10 +832,10 @@ module schorl_ofe_tb;
     check_programmed("registers through a core reset");
     cfg_cycles(8);
 
-    // Release both and write START in the first cycle after the synchronizer
+    // Release both and write START in the first cycle after the synchronizer and delay flops
     rst_n = 1;
     memory_rst_n = 1;
-    core_cycles(2);
+    core_cycles(4);
     job_number++;
     u_memory.reload(case_path);
     u_memory.start_job(axi_id, addr_hi);
