@@ -449,8 +449,11 @@ Pins: the AXI4 port takes the south edge with ``clk`` and ``cfg_clk`` at its mid
 resets and the test controls take the west edge, and the scan data pins take the north edge west of the keep-out.
 
 The power grid has M1 and M2 rails, M5 straps (0.12 um every 5.4 um) and M6 straps (0.288 um every 5.4 um) over the
-cells and macros, and an M8 and M9 mesh (1.6 um every 27 um) over the whole core, which carries no signal. The block's
-supply pins are its M9 straps. Signals route on M2 to M7. The static IR drop must stay within 3% of the supply on each
+cells and macros, M7 straps (0.544 um every 13.5 um), and an M8 and M9 mesh (2.0 um every 13.5 um) over the whole
+core, which carries no signal. Each layer alternates VDD and VSS at half its pitch and crosses the layer below, so
+every M6 strap meets an M7 strap of its net every 13.5 um. The output queue's register file, the macro with the
+highest current on the smallest width, has its own M5 straps every 1.35 um. The block's supply pins are its M9
+straps. The SoC's bumps are assumed on a 54 um grid for each rail, over a 16 um pad on one M9 strap each. Signals route on M2 to M7. The static IR drop must stay within 3% of the supply on each
 rail, at the typical corner with 4 mW in each ``fakeram_256x128`` and 2 mW in each other macro.
 
 SLVT cells may be at most 25% of the cells. Synthesis maps to LVT and RVT, and timing repair may use SLVT under

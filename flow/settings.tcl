@@ -43,16 +43,13 @@ set tap_distance 25
 # power grid
 set rail_width 0.018
 set rail_pitch 0.54
-set m5_width 0.12
-set m5_pitch 5.4
-set m5_offset 2.7
-set m6_width 0.288
-set m6_pitch 5.4
-set m6_offset 2.7
-set mesh_width 1.6
-set mesh_pitch 27.0
-set m9_offset 10.8
-set m6_m8_cut_pitch 0.078
+set strap_width {M5 0.12 M6 0.288 M7 0.544 M8 2.0 M9 2.0}
+set strap_pitch {M5 5.4 M6 5.4 M7 13.5 M8 13.5 M9 13.5}
+set strap_offset {M5 2.7 M6 2.7 M7 5.0 M8 5.0 M9 5.0}
+set dense_macros fakeregfile_128x64
+set dense_m5_pitch 1.35
+set dense_m5_offset 0.6
+set m6_m7_cut_pitch {0.34 0.08}
 set m8_m9_cut_pitch 0.114
 
 # routing

@@ -14,43 +14,43 @@ def = "build/flow/final.def"
 gds = "build/flow/final.gds"
 
 # supply feeds as the SoC's bumps would give them
-# The SoC's bumps are assumed on a 54 um grid for each rail, which is two M9 strap pitches of that net, so that
+# The SoC's bumps are assumed on a 54 um grid for each rail, which is four M9 strap pitches of that net, so that
 # every bump lands on a strap. Each bump feeds five points along its strap under an assumed 16 um pad, because a
 # single point overstates the drop in the thin M9.
 [power]
 sources.VDD = [
-  ["M9", 26.46, 22.0], ["M9", 26.46, 26.0], ["M9", 26.46, 30.0], ["M9", 26.46, 34.0], ["M9", 26.46, 38.0],
-  ["M9", 26.46, 76.0], ["M9", 26.46, 80.0], ["M9", 26.46, 84.0], ["M9", 26.46, 88.0], ["M9", 26.46, 92.0],
-  ["M9", 26.46, 130.0], ["M9", 26.46, 134.0], ["M9", 26.46, 138.0], ["M9", 26.46, 142.0], ["M9", 26.46, 146.0],
-  ["M9", 80.46, 22.0], ["M9", 80.46, 26.0], ["M9", 80.46, 30.0], ["M9", 80.46, 34.0], ["M9", 80.46, 38.0],
-  ["M9", 80.46, 76.0], ["M9", 80.46, 80.0], ["M9", 80.46, 84.0], ["M9", 80.46, 88.0], ["M9", 80.46, 92.0],
-  ["M9", 80.46, 130.0], ["M9", 80.46, 134.0], ["M9", 80.46, 138.0], ["M9", 80.46, 142.0], ["M9", 80.46, 146.0],
-  ["M9", 134.46, 22.0], ["M9", 134.46, 26.0], ["M9", 134.46, 30.0], ["M9", 134.46, 34.0], ["M9", 134.46, 38.0],
-  ["M9", 134.46, 76.0], ["M9", 134.46, 80.0], ["M9", 134.46, 84.0], ["M9", 134.46, 88.0], ["M9", 134.46, 92.0],
-  ["M9", 134.46, 130.0], ["M9", 134.46, 134.0], ["M9", 134.46, 138.0], ["M9", 134.46, 142.0], ["M9", 134.46, 146.0],
-  ["M9", 188.46, 22.0], ["M9", 188.46, 26.0], ["M9", 188.46, 30.0], ["M9", 188.46, 34.0], ["M9", 188.46, 38.0],
-  ["M9", 188.46, 76.0], ["M9", 188.46, 80.0], ["M9", 188.46, 84.0], ["M9", 188.46, 88.0], ["M9", 188.46, 92.0],
-  ["M9", 188.46, 130.0], ["M9", 188.46, 134.0], ["M9", 188.46, 138.0], ["M9", 188.46, 142.0], ["M9", 188.46, 146.0],
-  ["M9", 242.46, 22.0], ["M9", 242.46, 26.0], ["M9", 242.46, 30.0], ["M9", 242.46, 34.0], ["M9", 242.46, 38.0],
-  ["M9", 242.46, 76.0], ["M9", 242.46, 80.0], ["M9", 242.46, 84.0], ["M9", 242.46, 88.0], ["M9", 242.46, 92.0],
-  ["M9", 242.46, 130.0], ["M9", 242.46, 134.0], ["M9", 242.46, 138.0], ["M9", 242.46, 142.0], ["M9", 242.46, 146.0],
+  ["M9", 27.41, 22.0], ["M9", 27.41, 26.0], ["M9", 27.41, 30.0], ["M9", 27.41, 34.0], ["M9", 27.41, 38.0],
+  ["M9", 27.41, 76.0], ["M9", 27.41, 80.0], ["M9", 27.41, 84.0], ["M9", 27.41, 88.0], ["M9", 27.41, 92.0],
+  ["M9", 27.41, 130.0], ["M9", 27.41, 134.0], ["M9", 27.41, 138.0], ["M9", 27.41, 142.0], ["M9", 27.41, 146.0],
+  ["M9", 81.41, 22.0], ["M9", 81.41, 26.0], ["M9", 81.41, 30.0], ["M9", 81.41, 34.0], ["M9", 81.41, 38.0],
+  ["M9", 81.41, 76.0], ["M9", 81.41, 80.0], ["M9", 81.41, 84.0], ["M9", 81.41, 88.0], ["M9", 81.41, 92.0],
+  ["M9", 81.41, 130.0], ["M9", 81.41, 134.0], ["M9", 81.41, 138.0], ["M9", 81.41, 142.0], ["M9", 81.41, 146.0],
+  ["M9", 135.41, 22.0], ["M9", 135.41, 26.0], ["M9", 135.41, 30.0], ["M9", 135.41, 34.0], ["M9", 135.41, 38.0],
+  ["M9", 135.41, 76.0], ["M9", 135.41, 80.0], ["M9", 135.41, 84.0], ["M9", 135.41, 88.0], ["M9", 135.41, 92.0],
+  ["M9", 135.41, 130.0], ["M9", 135.41, 134.0], ["M9", 135.41, 138.0], ["M9", 135.41, 142.0], ["M9", 135.41, 146.0],
+  ["M9", 189.41, 22.0], ["M9", 189.41, 26.0], ["M9", 189.41, 30.0], ["M9", 189.41, 34.0], ["M9", 189.41, 38.0],
+  ["M9", 189.41, 76.0], ["M9", 189.41, 80.0], ["M9", 189.41, 84.0], ["M9", 189.41, 88.0], ["M9", 189.41, 92.0],
+  ["M9", 189.41, 130.0], ["M9", 189.41, 134.0], ["M9", 189.41, 138.0], ["M9", 189.41, 142.0], ["M9", 189.41, 146.0],
+  ["M9", 243.41, 22.0], ["M9", 243.41, 26.0], ["M9", 243.41, 30.0], ["M9", 243.41, 34.0], ["M9", 243.41, 38.0],
+  ["M9", 243.41, 76.0], ["M9", 243.41, 80.0], ["M9", 243.41, 84.0], ["M9", 243.41, 88.0], ["M9", 243.41, 92.0],
+  ["M9", 243.41, 130.0], ["M9", 243.41, 134.0], ["M9", 243.41, 138.0], ["M9", 243.41, 142.0], ["M9", 243.41, 146.0],
 ]
 sources.VSS = [
-  ["M9", 12.96, 22.0], ["M9", 12.96, 26.0], ["M9", 12.96, 30.0], ["M9", 12.96, 34.0], ["M9", 12.96, 38.0],
-  ["M9", 12.96, 76.0], ["M9", 12.96, 80.0], ["M9", 12.96, 84.0], ["M9", 12.96, 88.0], ["M9", 12.96, 92.0],
-  ["M9", 12.96, 130.0], ["M9", 12.96, 134.0], ["M9", 12.96, 138.0], ["M9", 12.96, 142.0], ["M9", 12.96, 146.0],
-  ["M9", 66.96, 22.0], ["M9", 66.96, 26.0], ["M9", 66.96, 30.0], ["M9", 66.96, 34.0], ["M9", 66.96, 38.0],
-  ["M9", 66.96, 76.0], ["M9", 66.96, 80.0], ["M9", 66.96, 84.0], ["M9", 66.96, 88.0], ["M9", 66.96, 92.0],
-  ["M9", 66.96, 130.0], ["M9", 66.96, 134.0], ["M9", 66.96, 138.0], ["M9", 66.96, 142.0], ["M9", 66.96, 146.0],
-  ["M9", 120.96, 22.0], ["M9", 120.96, 26.0], ["M9", 120.96, 30.0], ["M9", 120.96, 34.0], ["M9", 120.96, 38.0],
-  ["M9", 120.96, 76.0], ["M9", 120.96, 80.0], ["M9", 120.96, 84.0], ["M9", 120.96, 88.0], ["M9", 120.96, 92.0],
-  ["M9", 120.96, 130.0], ["M9", 120.96, 134.0], ["M9", 120.96, 138.0], ["M9", 120.96, 142.0], ["M9", 120.96, 146.0],
-  ["M9", 174.96, 22.0], ["M9", 174.96, 26.0], ["M9", 174.96, 30.0], ["M9", 174.96, 34.0], ["M9", 174.96, 38.0],
-  ["M9", 174.96, 76.0], ["M9", 174.96, 80.0], ["M9", 174.96, 84.0], ["M9", 174.96, 88.0], ["M9", 174.96, 92.0],
-  ["M9", 174.96, 130.0], ["M9", 174.96, 134.0], ["M9", 174.96, 138.0], ["M9", 174.96, 142.0], ["M9", 174.96, 146.0],
-  ["M9", 228.96, 22.0], ["M9", 228.96, 26.0], ["M9", 228.96, 30.0], ["M9", 228.96, 34.0], ["M9", 228.96, 38.0],
-  ["M9", 228.96, 76.0], ["M9", 228.96, 80.0], ["M9", 228.96, 84.0], ["M9", 228.96, 88.0], ["M9", 228.96, 92.0],
-  ["M9", 228.96, 130.0], ["M9", 228.96, 134.0], ["M9", 228.96, 138.0], ["M9", 228.96, 142.0], ["M9", 228.96, 146.0],
+  ["M9", 7.16, 22.0], ["M9", 7.16, 26.0], ["M9", 7.16, 30.0], ["M9", 7.16, 34.0], ["M9", 7.16, 38.0],
+  ["M9", 7.16, 76.0], ["M9", 7.16, 80.0], ["M9", 7.16, 84.0], ["M9", 7.16, 88.0], ["M9", 7.16, 92.0],
+  ["M9", 7.16, 130.0], ["M9", 7.16, 134.0], ["M9", 7.16, 138.0], ["M9", 7.16, 142.0], ["M9", 7.16, 146.0],
+  ["M9", 61.16, 22.0], ["M9", 61.16, 26.0], ["M9", 61.16, 30.0], ["M9", 61.16, 34.0], ["M9", 61.16, 38.0],
+  ["M9", 61.16, 76.0], ["M9", 61.16, 80.0], ["M9", 61.16, 84.0], ["M9", 61.16, 88.0], ["M9", 61.16, 92.0],
+  ["M9", 61.16, 130.0], ["M9", 61.16, 134.0], ["M9", 61.16, 138.0], ["M9", 61.16, 142.0], ["M9", 61.16, 146.0],
+  ["M9", 115.16, 22.0], ["M9", 115.16, 26.0], ["M9", 115.16, 30.0], ["M9", 115.16, 34.0], ["M9", 115.16, 38.0],
+  ["M9", 115.16, 76.0], ["M9", 115.16, 80.0], ["M9", 115.16, 84.0], ["M9", 115.16, 88.0], ["M9", 115.16, 92.0],
+  ["M9", 115.16, 130.0], ["M9", 115.16, 134.0], ["M9", 115.16, 138.0], ["M9", 115.16, 142.0], ["M9", 115.16, 146.0],
+  ["M9", 169.16, 22.0], ["M9", 169.16, 26.0], ["M9", 169.16, 30.0], ["M9", 169.16, 34.0], ["M9", 169.16, 38.0],
+  ["M9", 169.16, 76.0], ["M9", 169.16, 80.0], ["M9", 169.16, 84.0], ["M9", 169.16, 88.0], ["M9", 169.16, 92.0],
+  ["M9", 169.16, 130.0], ["M9", 169.16, 134.0], ["M9", 169.16, 138.0], ["M9", 169.16, 142.0], ["M9", 169.16, 146.0],
+  ["M9", 223.16, 22.0], ["M9", 223.16, 26.0], ["M9", 223.16, 30.0], ["M9", 223.16, 34.0], ["M9", 223.16, 38.0],
+  ["M9", 223.16, 76.0], ["M9", 223.16, 80.0], ["M9", 223.16, 84.0], ["M9", 223.16, 88.0], ["M9", 223.16, 92.0],
+  ["M9", 223.16, 130.0], ["M9", 223.16, 134.0], ["M9", 223.16, 138.0], ["M9", 223.16, 142.0], ["M9", 223.16, 146.0],
 ]
 
 [[mode]]
