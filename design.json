@@ -68,13 +68,13 @@
       "stride960": "+test=stride960 +case=stride960 +seed=3 +stall=30",
       "motion48": "+test=motion48 +case=motion48 +seed=4",
       "flat": "+test=flat +case=flat +seed=5 +axi_id=f",
-      "small": "+test=busy +case=small +seed=6",
+        "small": "+test=busy +case=small +seed=6",
       "cfg_reset": "+test=cfg_reset +case=small +seed=7",
       "core_reset": "+test=core_reset +case=sizes +seed=8",
       "stop_reset": "+test=stop_reset +case=flat +seed=9",
       "read_error": "+test=read_error +case=sizes +seed=10 +error_burst=1200",
       "write_error": "+test=write_error +case=flat +seed=11 +error_burst=400 +foreign_id_burst=1000",
-      "done_race": "+test=done_race +case=small +seed=12"
+      "done_race": "+test=done_race +case=static +seed=12"
     }
   },
   "spec": "doc/specification.rst",

@@ -166,6 +166,7 @@ CASES = (
     Case("flat", 128, 96, 1005, uniform_motion(576, 384), "a uniform u = 2.25, v = 1.5 pixels, with a flat "
          "rectangle (value 140) over x 40 to 87 and y 24 to 63 of the reference", flat=(40, 24, 48, 40)),
     Case("small", 32, 32, 1006, uniform_motion(320, -192), "a uniform u = 1.25, v = -0.75 pixels"),
+    Case("static", 128, 96, 1007, uniform_motion(0, 0), "a uniform u = 0, v = 0 pixels", image_padding=16),
 )
 
 

@@ -118,3 +118,60 @@ def test_short_stride_is_rejected():
     registers = {model.IMG_SIZE: 64 << 16 | 64, model.stride_offset(1): 256 << 16 | 48}
     with pytest.raises(ValueError):
         model.decode_registers(registers)
+
+
+def run_static_job(image):
+    height, width = image.shape
+    case = gen_cases.Case("static", width, height, 0, gen_cases.uniform_motion(0, 0), "no motion")
+    seam_base, levels = gen_cases.layout(case)
+    memory = np.zeros(model.MEMORY_BYTES, dtype=np.uint8)
+
+    # Store the same pyramid as reference and target
+    for level in model.LEVELS:
+        config = levels[level]
+        for base in (config.ref_base, config.tgt_base):
+            for y in range(config.height):
+                start = base + y * config.image_stride
+                memory[start:start + config.width] = image[y]
+        image = gen_cases.downsample(image)
+    return model.run_job(dict(gen_cases.registers_of(case, seam_base, levels)), memory)
+
+
+def static_image(kind, width, height):
+    if kind == "ramp":
+        return np.broadcast_to(np.minimum(10 * np.arange(width), 255), (height, width)).copy()
+    return gen_cases.texture(1007, height, width, "noise")
+
+
+@pytest.mark.parametrize("kind", ["texture", "ramp"])
+def test_static_scene_gives_zero_flow_at_every_border(kind):
+    result = run_static_job(static_image(kind, 128, 96))
+    for level in reversed(model.LEVELS):
+        data = result.levels[level]
+        flow = result.flows[level]
+        print(f"static {kind}: level {level} {data.width}x{data.height}, {data.tiles_x}x{data.tiles_y} tiles, "
+              f"{np.count_nonzero(flow)} non-zero flow components, {data.clamped_patches} clamped patches")
+
+        # Check the outer patch rows and columns, whose origins lie two pixels outside the image
+        residuals = np.stack([step["residual"] for step in data.patch["history"]])
+        assert not residuals.any(), f"level {level}: non-zero residual"
+        for name in ("u", "v"):
+            final = data.patch["history"][-1][name]
+            assert not final[0].any() and not final[-1].any(), f"level {level}: {name} of the top or bottom patches"
+            assert not final[:, 0].any() and not final[:, -1].any(), f"level {level}: {name} of the side patches"
+            assert not final.any(), f"level {level}: {name} of an inner patch"
+
+        # Check the two-pixel border strips, then the whole field
+        for strip in (flow[:2], flow[-2:], flow[:, :2], flow[:, -2:]):
+            assert not strip.any(), f"level {level}: non-zero flow on a border"
+        assert not flow.any(), f"level {level}: non-zero flow"
+    assert result.clamp_count == 0
+
+
+def test_static_scene_with_partial_tiles_gives_zero_flow():
+    # Patches wholly outside the image in a partial tile can lie beyond the window and count as clamped, so only the
+    # flow is checked here.
+    result = run_static_job(static_image("texture", 100, 70))
+    print(f"static 100x70: clamp count {result.clamp_count}")
+    for level in model.LEVELS:
+        assert not result.flows[level].any(), f"level {level}: non-zero flow"
