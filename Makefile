@@ -134,6 +134,8 @@ signoff: final
 	{ signoff run signoff/schorl_ofe.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) | tee $(BUILD)/logs/signoff.log; } || status=1; \
 	$(MAKE) --no-print-directory check-final || status=1; \
 	$(MAKE) --no-print-directory clock-report || status=1; \
+	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(BUILD)/final.v || status=1; \
+	$(MAKE) --no-print-directory reset-sim || status=1; \
 	exit $$status
 
 # check constraints and taps on the placed design
