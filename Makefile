@@ -169,13 +169,23 @@ reset-sim:
 test-reset-sim:
 	$(PYTHON) tests/reset_x_sim_missing_reset.py --simulator "$(SIM_RUN)"
 
+# check that the window fill never writes where a live patch reads
+WINDOW_CHECK_WORK ?= build/window_fill_check
+.PHONY: window-check test-window-check
+
+window-check:
+	$(PYTHON) scripts/window_fill_check.py --work $(WINDOW_CHECK_WORK)/rtl --simulator "$(SIM_RUN)"
+
+test-window-check:
+	$(PYTHON) tests/window_fill_check_broken.py --work $(WINDOW_CHECK_WORK)/broken --simulator "$(SIM_RUN)"
+
 # prove the placed netlist equal to the synthesized RTL
 equivalence: $(BUILD)/place.def
 	THREADS=$(THREADS) $(EQUIV_RUN) $(TOP) $(BUILD)
 
 # continuous integration: every step runs, and the last line counts them
-CI_STEPS := model reset-sim test-reset-sim function place check-floorplan test-check-floorplan scan-sim test-scan-sim \
-  equivalence early
+CI_STEPS := model reset-sim test-reset-sim window-check test-window-check function place check-floorplan \
+  test-check-floorplan scan-sim test-scan-sim equivalence early
 CI_OUT := build/ci
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
@@ -205,6 +215,10 @@ ci-test-check-floorplan: test-check-floorplan
 ci-reset-sim: reset-sim
 
 ci-test-reset-sim: test-reset-sim
+
+ci-window-check: window-check
+
+ci-test-window-check: test-window-check
 
 ci-scan-sim: scan-sim
 

@@ -98,3 +98,56 @@ names the testbench run or the flow run that covers the finding.
      - The fetch unit realigns each line to three words, with edge replication.
      - Bench runs ``workload`` and ``sizes``: template rows at the image's left and top edges are covered by the flow
        comparison with the model
+
+Second review
+-------------
+
+A second reading of the plan against the requirements raised four more cases. The table gives each case as it held
+for the plan, what the design does about it, and the test that shows it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 35 22
+
+   * - Id
+     - Case
+     - Status
+     - Design
+     - Covered by
+   * - R13
+     - A patch whose origin lies two pixels left of the image reads its warped row from a window clamped to the
+       image, so it reads pixels 0 to 7 where its template replicated pixel 0. With identical frames the residual
+       is not zero, the flow drifts in every iteration, and the error doubles at each finer level. All four
+       borders behave alike.
+     - already handled
+     - The active window overhangs each image edge by 16 pixels and holds the edge pixels repeated, so the outer
+       patches read the same replicated pixels as their templates. The clamp to the window binds only beyond the
+       search range.
+     - Model tests of a static textured scene and a static ramp (every residual and flow zero, outer patches
+       included); bench run ``done_race`` on the generated case ``static``, compared with the model's all-zero flows
+   * - R14
+     - ``clk`` and ``cfg_clk`` reach the block on separate pins from separate branches of the SoC's tree. A crossing
+       path closed at zero hold slack fails once the branches differ by 15 ps, which neither block sign-off nor the
+       SoC's timing against the Liberty views shows.
+     - fixed
+     - Every path between the two clocks takes 30 ps more setup and hold uncertainty (55 ps and 38 ps), and the
+       integration notes require the SoC to keep the pin-to-pin skew within 30 ps.
+     - Sign-off timing of both modes at every corner, with the constraints of run r09
+   * - R15
+     - The fill for tile N+2 starts while the last patches of tile N still run. Its new columns lie outside the window
+       of tile N+1 but alias, modulo 128, columns of the window of tile N, so a patch of tile N with a large flow
+       can read overwritten pixels, depending on memory latency.
+     - already handled
+     - The fetch unit opens tile n only when every patch of tile n-2 has retired, and a window that moves more than
+       32 pixels is filled only after the current tile's last patch has retired.
+     - Window fill check: a checker bound into the design fails on any window write inside the window of a live
+       patch; it passes on the design and fails on a copy without the full-fill wait
+   * - R16
+     - The reset synchronizer's output, cleared at once by the pin, drives the synchronous resets of the domain.
+       Its fall has no timing relation to the clock, so at one edge START can be set while part of a job register
+       is already cleared, and the core takes a mixed job.
+     - fixed
+     - Two plain flops delay the synchronizer's output, and the second drives every synchronous reset, so the
+       assertion is a timed register path. The port handshakes still close at once with the pin.
+     - Bench port monitors (readies closed through the fourth edge after release, open at the fifth); sign-off
+       timing from the second flop in run r09
