@@ -42,12 +42,14 @@ synchronous and has no synchronizer, so the skew between the rising edges of ``c
 pins must stay within 30 ps either way, at every corner and including on-chip variation of the two branches after
 they split. The block's constraints add these 30 ps to the setup and hold uncertainty of every path between the two
 clocks (55 ps setup, 38 ps hold). Check it in the SoC's timing: the Liberty views hold no check between the two clock
-pins, so a larger skew would not show there. Both trees are built to the same insertion delay, which the Liberty views carry
-as the clock pins' latency. Balance the SoC's clock tree against it. In the views of run r08 the insertion delay is
-205.5 ps for ``clk`` and 223.2 ps for ``cfg_clk`` at the slow corner, and 131.0 ps and 132.5 ps at the fast corner.
-The two trees differ by 17.7 ps at the slow corner, because the balancing used the ports' driving cell, which the
-views leave out. The port budgets (340 ps on ``m_axi_*``, 925 ps
-on ``s_axil_*`` and 420 ps on ``irq``) count from the mean clock arrival at the block's registers.
+pins, so a larger skew would not show there.
+
+Both trees are built to the same insertion delay, which the Liberty views carry as the clock pins' latency. Balance
+the SoC's clock tree against it. In the views of run r09 the insertion delay is 197.7 ps for ``clk`` and 207.8 ps for
+``cfg_clk`` at the slow corner, and 123.5 ps and 121.3 ps at the fast corner. The two trees differ by up to 10.1 ps
+there, because the balancing used the ports' driving cell, which the views leave out. The port budgets (340 ps on
+``m_axi_*``, 925 ps on ``s_axil_*`` and 420 ps on ``irq``) count from the mean clock arrival at the block's
+registers.
 
 Resets and test
 ---------------
