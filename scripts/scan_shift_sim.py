@@ -56,11 +56,11 @@ def is_scan_flop(cell):
 
 
 def is_buffer(cell):
-    return cell == "assign" or re.match(r"(BUF|HB\d|INV)", cell) is not None
+    return cell == "assign" or re.match(r"(BUF|HB\d|INV|CKINV)", cell) is not None
 
 
 def is_inverter(cell):
-    return cell.startswith("INV")
+    return cell.startswith(("INV", "CKINV"))
 
 
 def next_stage(netlist, net):
