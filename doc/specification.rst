@@ -270,13 +270,15 @@ The register file holds two groups of eight patches. A patch is loaded from the 
 starting flow), runs four iterations, and retires to the vote, which keeps its own copy of the final flows and weights
 that it still needs. The next patch then takes the free slot, across group and tile boundaries.
 
-While a tile runs, the fetch unit prepares the next one. It reads the starting flows, places the next active window on
-their mean, reads the reference tile with its 3-pixel halo into the free half of the reference memory, and fills the
-parts of the next window that the target store does not hold yet. The target store is a cache of 128x128 pixels
+While a tile runs, the fetch unit prepares the next one. It reads the starting flows, places the next active window
+on their mean, reads the reference tile with its 3-pixel halo into the free half of the reference memory, and fills
+the parts of the next window that the target store does not hold yet. The target store is a cache of 128x128 pixels
 addressed by image coordinates modulo 128. Where the next window moves by at most 32 pixels each way, the new parts
 lie outside the current window and are filled while the lanes run. Otherwise, and at the first tile of a level, the
-fill waits until the last patch of the current tile has retired. Each patch carries its own tile's window for the
-clamp, so the late patches of one tile and the early patches of the next are both clamped correctly.
+fill waits until the last patch of the current tile has retired. The fetch unit opens tile ``n`` only when every
+patch of tile ``n - 2`` has retired, so the fill never reaches the window of an older tile whose last patches still
+run. Each patch carries its own tile's window for the clamp, so the late patches of one tile and the early patches
+of the next are both clamped correctly.
 
 The pipeline drains only at a level boundary: level ``l - 1`` reads the flow field of level ``l`` as its starting
 flows, so the sequencer waits for every write response of level ``l`` before it starts level ``l - 1``.
