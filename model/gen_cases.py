@@ -70,6 +70,9 @@ def parabolic_wave(phase, period):
 
 NOISE_OCTAVES = ((1, 18), (3, 22), (7, 26), (16, 30))
 
+# The faint texture repeats with the patch step, so that every inner patch of level 1 does the same arithmetic
+PERIOD = model.PATCH_STEP
+
 # Long waves (x step, y step, period, amplitude, phase) that levels 3 and 4 can follow over a large motion
 LONG_WAVES = ((1, 0, 200, 50, 0), (0, 1, 160, 50, 40), (1, 1, 150, 25, 13), (1, -1, 130, 25, 50))
 
@@ -79,6 +82,9 @@ def texture(seed, height, width, kind):
     if kind == "noise":
         for number, (radius, amplitude) in enumerate(NOISE_OCTAVES):
             canvas += noise_layer(seed * 16 + number, height, width, radius, amplitude)
+    elif kind == "faint":
+        pattern = noise_bytes(seed * 16, (PERIOD, PERIOD)) % 5 - 2
+        canvas += np.tile(pattern, (height // PERIOD + 1, width // PERIOD + 1))[:height, :width]
     else:
         y, x = np.mgrid[0:height, 0:width]
         for step_x, step_y, period, amplitude, phase in LONG_WAVES:
@@ -167,6 +173,9 @@ CASES = (
          "rectangle (value 140) over x 40 to 87 and y 24 to 63 of the reference", flat=(40, 24, 48, 40)),
     Case("small", 32, 32, 1006, uniform_motion(320, -192), "a uniform u = 1.25, v = -0.75 pixels"),
     Case("static", 128, 96, 1007, uniform_motion(0, 0), "a uniform u = 0, v = 0 pixels", image_padding=16),
+    # Seed 13722 puts the numerator of the first level-1 step of most inner patches on a negative tie.
+    Case("faint", 128, 96, 13722, uniform_motion(-128, 96), "a uniform u = -0.5, v = 0.375 pixels, over a texture "
+         "of period 4 within 2 of mid-grey", texture="faint"),
 )
 
 

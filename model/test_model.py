@@ -175,3 +175,23 @@ def test_static_scene_with_partial_tiles_gives_zero_flow():
     print(f"static 100x70: clamp count {result.clamp_count}")
     for level in model.LEVELS:
         assert not result.flows[level].any(), f"level {level}: non-zero flow"
+
+
+def test_faint_case_has_negative_ties_at_small_shifts():
+    result = model.run_case(gen_cases.CASES_DIR / "faint")
+    patch = result.levels[1].patch
+    sh = patch["sh"]
+    half = np.left_shift(1, sh - 1)
+
+    # Count the flow steps whose numerator is a negative tie
+    ties = 0
+    for step in patch["history"]:
+        for numerator in (patch["m11"] * step["bx"] + patch["m12"] * step["by"],
+                          patch["m12"] * step["bx"] + patch["m22"] * step["by"]):
+            ties += np.count_nonzero((numerator < 0) & (numerator % (2 * half) == half))
+    shifts, counts = np.unique(sh, return_counts=True)
+    print(f"faint: level 1 shifts {dict(zip(shifts.tolist(), counts.tolist()))}, {ties} negative ties")
+
+    # Check the ties and the shift range
+    assert ties >= 100
+    assert np.all((sh >= 18) & (sh <= 20))
