@@ -199,6 +199,13 @@ module ofe_cfg (
   logic [3:0]  write_strb;
   logic [31:0] write_merged;
   logic [1:0]  write_level;
+  logic [31:0] write_old;
+  logic [31:0] read_data;
+
+  // look up the addressed registers
+  // An always_comb block also wakes on the registers that read_value reads, which a continuous assignment would not.
+  always_comb write_old = read_value(write_word);
+  always_comb read_data = read_value(ar_addr);
 
   assign write_fire = aw_valid && w_valid && b_ready;
   assign aw_ready = write_fire;
@@ -206,7 +213,7 @@ module ofe_cfg (
   assign write_word = aw_addr;
   assign write_data = w_payload[31:0];
   assign write_strb = w_payload[35:32];
-  assign write_merged = merge(read_value(write_word), write_data, write_strb);
+  assign write_merged = merge(write_old, write_data, write_strb);
   assign write_level = level_of(write_word[4:3]);
   assign b_valid = write_fire;
   assign b_resp = is_listed(write_word) ? RESP_OKAY : RESP_SLVERR;
@@ -269,7 +276,7 @@ module ofe_cfg (
   // answer reads
   assign ar_ready = ar_valid && r_ready;
   assign r_valid = ar_valid && r_ready;
-  assign r_payload = is_listed(ar_addr) ? {RESP_OKAY, read_value(ar_addr)} : {RESP_SLVERR, 32'd0};
+  assign r_payload = is_listed(ar_addr) ? {RESP_OKAY, read_data} : {RESP_SLVERR, 32'd0};
 
   // drive the interrupt
   always_ff @(posedge cfg_clk) begin
