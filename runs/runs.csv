@@ -14,3 +14,4 @@ r07c,route,30.1,0.0,9.9,0,0,,,uncommitted
 r08,final,60.9,0.0,7.3,0,0,12170.0,77994,uncommitted
 r09,final,18.4,0.0,6.5,0,0,11856.9,79031,547565f
 r10,final,18.4,0.0,6.5,0,0,11856.9,79031,15e227c
+r11,final,18.4,0.0,6.5,0,0,11856.9,79031,34d92c0
