@@ -177,6 +177,14 @@ signoff: final views
 	$(MAKE) --no-print-directory check-views || status=1; \
 	exit $$status
 
+# split the sign-off power by group, macro, unit and clock gate
+POWER_OUT ?= $(SIGNOFF_OUT)
+.PHONY: power-breakdown
+
+power-breakdown:
+	$(PYTHON) scripts/power_breakdown.py --power $(POWER_OUT)/power --activity $(POWER_OUT)/activity/activity.tcl \
+	  --netlist $(BUILD)/final.v --limits signoff/schorl_ofe.limits.toml | tee $(BUILD)/reports/power_breakdown.txt
+
 # check constraints and taps on the placed design
 early: $(BUILD)/place.def
 	signoff run signoff/schorl_ofe.toml --early $<

@@ -1,19 +1,20 @@
-run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit
-r01,place,-42.0,-301.9,16.2,8,,11433.7,73654,uncommitted
-r02a,place,-196.7,-16338.2,3.2,24,,11539.7,74842,uncommitted
-r02b,place,-60.6,-1252.9,16.1,3,,11493.6,74284,uncommitted
-r03a,place,-61.9,-950.8,14.1,9,,11444.6,74381,uncommitted
-r03b,place,16.0,0.0,17.9,13,,11439.0,74131,uncommitted
-r04,place,15.1,0.0,12.5,18,,11226.7,72138,uncommitted
-r05,place,-37.0,-249.9,12.5,,,,,uncommitted
-r06a,clock,1.7,0.0,2.4,,,,,uncommitted
-r06b,clock,22.4,0.0,9.3,,,,,uncommitted
-r07a,route,,,,0,,,,uncommitted
-r07b,route,19.7,0.0,8.8,0,343,,,uncommitted
-r07c,route,30.1,0.0,9.9,0,0,,,uncommitted
-r08,final,60.9,0.0,7.3,0,0,12170.0,77994,uncommitted
-r09,final,18.4,0.0,6.5,0,0,11856.9,79031,547565f
-r10,final,18.4,0.0,6.5,0,0,11856.9,79031,15e227c
-r11,final,18.4,0.0,6.5,0,0,11856.9,79031,34d92c0
-r12,final,22.3,0.0,9.1,0,0,12037.0,80551,b0e80aa
-r13,final,22.3,0.0,9.1,0,0,12037.0,80551,f469e63
+run,stage,flow_setup_wns_ps,flow_setup_tns_ps,flow_hold_wns_ps,overflow,drc,area_um2,cells,signoff_setup_ps,signoff_hold_ps,power_mw,commit
+r01,place,-42.0,-301.9,16.2,8,,11433.7,73654,,,,uncommitted
+r02a,place,-196.7,-16338.2,3.2,24,,11539.7,74842,,,,uncommitted
+r02b,place,-60.6,-1252.9,16.1,3,,11493.6,74284,,,,uncommitted
+r03a,place,-61.9,-950.8,14.1,9,,11444.6,74381,,,,uncommitted
+r03b,place,16.0,0.0,17.9,13,,11439.0,74131,,,,uncommitted
+r04,place,15.1,0.0,12.5,18,,11226.7,72138,,,,uncommitted
+r05,place,-37.0,-249.9,12.5,,,,,,,,uncommitted
+r06a,clock,1.7,0.0,2.4,,,,,,,,uncommitted
+r06b,clock,22.4,0.0,9.3,,,,,,,,uncommitted
+r07a,route,,,,0,,,,,,,uncommitted
+r07b,route,19.7,0.0,8.8,0,343,,,,,,uncommitted
+r07c,route,30.1,0.0,9.9,0,0,,,,,,uncommitted
+r08,final,60.9,0.0,7.3,0,0,12170.0,77994,69,7,93.5,uncommitted
+r09,final,18.4,0.0,6.5,0,0,11856.9,79031,25,9,91.6,547565f
+r10,final,18.4,0.0,6.5,0,0,11856.9,79031,25,9,91.6,15e227c
+r11,final,18.4,0.0,6.5,0,0,11856.9,79031,25,9,91.6,34d92c0
+r12,final,22.3,0.0,9.1,0,0,12037.0,80551,25.8,9.1,92.7,b0e80aa
+r13,final,22.3,0.0,9.1,0,0,12037.0,80551,25.8,9.1,92.7,f469e63
+r14,power,,,,,,,,,,92.7,f469e63
