@@ -205,3 +205,63 @@ specification alone, by working cases through it.
      - The floorplan section gives the figures of the routed run with 96-bit entries; the fence stays under 10% of
        the core.
      - Floorplan check of the closing run
+
+Clock gating change
+-------------------
+
+Release 1.1 gates the macros' clocks and several register groups. This change of the clock structure was reviewed
+before the RTL as the plan was, from the requirements and the changed specification alone (Clocks, Clock gating),
+with the macros' behavioural models and the kit's Liberty to recompute figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 35 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R21
+     - The plan named no gate size. The kit's smallest gate takes 179 ps into a 25 fF macro clock pin at the slow
+       corner with a 357 ps output transition, over the slew limit, and its enable setup is 14 ps to 21 ps longer
+       than the macro's, so the least enable path of 185 ps ends 3 ps to 47 ps short. Fed from the old buffer's
+       net instead, it clocks the macro 100 ps late.
+     - major
+     - The layout sizes each macro gate to ``ICGx4`` beside the pin (70 ps to 85 ps), and the specification gives
+       the enable slack that remains.
+     - Sign-off timing in run r15 (enable paths at each macro gate, macro clock arrivals in the clock report)
+   * - R22
+     - The 92.7 mW counts the macros twice: the 28 mW that the requirements assume and the Liberty views' clock
+       energy, which is those placeholder views' only dynamic energy. Counted once, the 15% goal means something
+       else (55.0 mW by Liberty, 51.6 mW by the assumption).
+     - major
+     - None in the design. The goal is set on the sign-off command's figure, which adds the assumption to the
+       Liberty power by its configuration, and the specification now says so and gives both parts. Both are
+       estimates while the macros' views are placeholders.
+     - The power figure of each sign-off run, with the split by ``make power-breakdown`` (runs r14, r15)
+   * - R23
+     - If the configuration unit's command pulses were in the gated group, START would stay at 1 after its write,
+       and a second START with no other write between would show no rising edge, so the job would never start.
+       Valid flags in a skid buffer's output word would repeat a transfer in the same way.
+     - major
+     - The table of gated groups names exactly the registers of each. Command pulses, status copies, the
+       interrupt and every valid flag stay on the free clock.
+     - By construction, the pulse, status and valid registers keep their release 1.0 code. The locked bench does
+       not run two STARTs without another write between them (run ``done_race`` writes ``STATUS`` between its
+       seven jobs).
+   * - R24
+     - The plan's 33.4 mW for the macros' clocks does not follow from their Liberty (ten pins, two edges,
+       1.345 pJ, 1.188 GHz give 31.96 mW), and the share of the register power that the groups remove was not
+       shown.
+     - minor
+     - The specification derives 31.96 mW ungated and 12.8 mW gated, and the register groups' count and
+       expected saving from run r14.
+     - Run r14, and the measured figures of run r15
+   * - R25
+     - The output queue's two gated clock pins have no timing order between them, so a read and a write of one
+       entry in one cycle would return the old word in simulation and possibly the new one in silicon.
+     - minor
+     - The queue never writes the entry that it reads in the same cycle, because an entry is reserved again only
+       after the cycle in which its read frees it. An assertion in the queue's wrapper fails on such a cycle.
+     - Assertion ``no_read_of_written_entry`` in every bench run

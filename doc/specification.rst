@@ -417,6 +417,85 @@ The SRAM macros have one typical timing and power view. The constraints time the
 10% of derate each way, so the slack of every path that starts or ends at a macro, the macros' power, the block's
 power on the workload and the static IR drop are estimates.
 
+Clock gating
+~~~~~~~~~~~~
+
+The block's power on the workload must be at most 78.8 mW at the typical corner, 15% below the 92.7 mW of release
+1.0, as the sign-off command computes it. That figure adds the 28 mW that the requirements assume for the nine macros
+to the power of their Liberty views, whose only dynamic energy is 1.345 pJ on each edge of a clock pin, drawn whether
+or not the macro is enabled. The ten macro clock pins (the output queue has two) thus take
+10 x 2 x 1.345 pJ x 1.188 GHz = 31.96 mW, of the macros' 33.4 mW, and the 14,722 registers take 15.6 mW, 9.1 mW of
+it on the 5,860 registers of the ungated core clock (run r14). Both figures are estimates, because the macros' views
+are placeholders.
+
+Every clock gate is the kit's integrated clock-gating cell behind ``ofe_clock_gate``, with its test enable on
+``scan_en``, so that every flop still shifts. A register behind a gate loads on every edge that the gate passes, so
+the gate's enable is exactly the register's load condition, and a register with a synchronous reset has the reset
+in its enable. The gates of release 1.0 cover the lanes, the template unit, the vote, the fetch buffers and the
+write of each register-file entry.
+
+Each macro wrapper gates the macro's clock pin with the macro's own enable, so that an idle macro sees no edge. The
+same signal drives the gate and the macro's enable pin, and is held low while ``scan_en`` is 1 as before. The output
+queue has one gate on its write clock, enabled by the write, and one on its read clock, enabled by the read. Because
+a macro holds its read data while it is not enabled, a macro that gets no edge behaves exactly as one that gets an
+edge with its enable low. The queue never writes the entry that it reads in the same cycle, because an entry is
+reserved again only in the cycle after its read has freed it, so the order of the two gated edges does not matter,
+and an assertion in the queue's wrapper checks it. On the workload the enables are active on 11% of the cycles for
+the patch memory, 16% for the reference memory, 57% for the template memories, 53% to 54% for the target banks and
+23% for each port of the output queue (run r14). The ten pins' duties add up to 4.0, so the gated pins are expected to
+take 12.8 mW, 19.1 mW less than before.
+
+The layout moves each macro's gate beside the macro's clock pin, sizes it to ``ICGx4`` and drives it from the
+register tree, as the macro's clock buffer was before, so that the macro's clock arrives at about the mean register
+latency. At the slow corner that gate takes 70 ps to 85 ps into a macro pin and its wire, and its enable setup is
+10 ps to 20 ps longer than the macro's own, so the enable's path loses up to about 105 ps of the 185 ps least enable
+slack of release 1.0. The paths from the target banks into the lanes and the register file's read ports keep their
+clock arrivals.
+
+The following register groups, which hold their value on most edges, are gated as well. Flags that say whether a
+word is valid, the configuration unit's command pulses, the status copies and the interrupt stay on the free clock,
+because each of them must also change on edges on which no new value is written.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Registers
+     - Enable
+   * - Target window
+     - Bank read data of each bank pair
+     - The pair was read in the cycle before
+   * - Skid buffers (AXI4 and AXI4-Lite)
+     - Output data word, and skid data word
+     - The output word is replaced (or cleared at reset), and a word is accepted
+   * - Sequencer
+     - Job copy (image size, address high byte, ID, bases and strides of the four levels, seam base)
+     - START is taken in the idle state
+   * - Sequencer
+     - Level bases, strides and sizes, and the top-level flag
+     - The level is sized
+   * - Configuration unit
+     - ``CTRL`` ID field, ``IRQ_EN``, ``IMG_SIZE``, ``ADDR_HI``, ``SEAM_BASE`` and the level registers
+     - Reset or a register write
+   * - Fetch
+     - Reference word and its address
+     - A reference word is sent
+   * - Fetch
+     - Fill word with its line and word
+     - A fill word is sent
+   * - Write manager
+     - Low and high output words
+     - The word is taken from the output queue
+   * - Scheduler
+     - Each entry of the retire queue
+     - The entry is written
+
+These groups hold 3,188 registers, which drew 4.3 mW in release 1.0 (run r14), and are expected to save about
+3.5 mW with the tree buffers behind their gates. The target window's fill word buffer stays ungated, because its
+enable follows the bank arbitration and would leave too little time before a gate. The patch register file's
+entries, the template unit's line, product and ring registers, and the vote's row, column, accumulator and
+arithmetic registers were gated already.
+
 Resets
 ------
 
@@ -460,10 +539,9 @@ Modes and test
 
 Every flop except the four reset-synchronizer flops is a scan flop. There are 16 chains: chains 0 to 14 on ``clk``,
 balanced by length, and chain 15 on ``cfg_clk``. No chain mixes clocks, and none ends on a synchronizer's first
-stage. ``test_mode`` bypasses the reset synchronizers. The clock gates are the kit's integrated clock-gating cells,
-with their test enable on ``scan_en``. They gate the lanes, the template unit, the vote, the fetch buffers and the
-write of each register-file entry. Every macro's chip enable and write enable are held low while ``scan_en`` is 1,
-so that shifting never writes a memory.
+stage. ``test_mode`` bypasses the reset synchronizers. The clock gates (Clock gating) pass every edge while
+``scan_en`` is 1. Every macro's chip enable and write enable are held low while ``scan_en`` is 1, so that shifting
+never writes a memory.
 
 Size
 ----
