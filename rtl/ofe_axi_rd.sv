@@ -3,6 +3,7 @@
 module ofe_axi_rd (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
   input  logic         active,
 
   input  logic         level_start,
@@ -45,6 +46,7 @@ module ofe_axi_rd (
   ofe_skid_buffer #(.WIDTH(48), .CLEAR_DATA(1'b1)) u_ar_skid (
     .clk      (clk),
     .rst      (rst),
+    .scan_en  (scan_en),
     .in_valid (rc_valid && rc_ready),
     .in_ready (ar_in_ready),
     .in_data  ({lvl_axi_id, rc_addr[39:4], rc_len}),
@@ -71,6 +73,7 @@ module ofe_axi_rd (
   ofe_skid_buffer #(.WIDTH(134)) u_r_skid (
     .clk      (clk),
     .rst      (rst),
+    .scan_en  (scan_en),
     .in_valid (m_axi_rvalid),
     .in_ready (r_ready),
     .in_data  ({m_axi_rid, m_axi_rresp[1], m_axi_rlast, m_axi_rdata}),

@@ -3,6 +3,7 @@
 module ofe_axi_wr (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
   input  logic         active,
 
   input  logic         level_start,
@@ -74,6 +75,7 @@ module ofe_axi_wr (
   ofe_skid_buffer #(.WIDTH(48), .CLEAR_DATA(1'b1)) u_aw_skid (
     .clk      (clk),
     .rst      (rst),
+    .scan_en  (scan_en),
     .in_valid (aw_push),
     .in_ready (aw_in_ready),
     .in_data  ({lvl_axi_id, aw_beat, aw_len}),
@@ -93,6 +95,7 @@ module ofe_axi_wr (
   ofe_skid_buffer #(.WIDTH(145), .CLEAR_DATA(1'b1)) u_w_skid (
     .clk      (clk),
     .rst      (rst),
+    .scan_en  (scan_en),
     .in_valid (w_push),
     .in_ready (w_in_ready),
     .in_data  ({w_last, w_strb, w_data}),
@@ -104,6 +107,7 @@ module ofe_axi_wr (
   ofe_skid_buffer #(.WIDTH(5)) u_b_skid (
     .clk      (clk),
     .rst      (rst),
+    .scan_en  (scan_en),
     .in_valid (m_axi_bvalid),
     .in_ready (b_ready),
     .in_data  ({m_axi_bid, m_axi_bresp[1]}),
@@ -268,16 +272,36 @@ module ofe_axi_wr (
       if (oq_re)
         low_strb <= chunk_strb_partial ? 8'h0f : 8'hff;
     end
-    if (state == WR_HIGH) begin
-      if (low_pending)
-        low_word <= oq_rdata;
-      if (oq_re)
-        high_strb <= chunk_strb_partial ? 8'h0f : 8'hff;
-    end
-    if (state == WR_CAPTURE && high_pending)
-      high_word <= oq_rdata;
+    if (state == WR_HIGH && oq_re)
+      high_strb <= chunk_strb_partial ? 8'h0f : 8'hff;
     if (w_push)
       beat_addr <= beat_addr + 36'd1;
+  end
+
+  // take each half of a beat from the output queue
+  logic low_clk;
+  logic high_clk;
+
+  ofe_clock_gate u_low_gate (
+    .clk    (clk),
+    .en     (state == WR_HIGH && low_pending),
+    .test_en(scan_en),
+    .gclk   (low_clk)
+  );
+
+  ofe_clock_gate u_high_gate (
+    .clk    (clk),
+    .en     (state == WR_CAPTURE && high_pending),
+    .test_en(scan_en),
+    .gclk   (high_clk)
+  );
+
+  always_ff @(posedge low_clk) begin
+    low_word <= oq_rdata;
+  end
+
+  always_ff @(posedge high_clk) begin
+    high_word <= oq_rdata;
   end
 
   // track seam bursts

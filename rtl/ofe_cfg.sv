@@ -3,6 +3,7 @@
 module ofe_cfg (
   input  logic              cfg_clk,
   input  logic              rst,
+  input  logic              scan_en,
   input  logic              active,
 
   input  logic [11:2]       s_axil_awaddr,
@@ -84,6 +85,7 @@ module ofe_cfg (
   ofe_skid_buffer #(.WIDTH(10)) u_aw_skid (
     .clk      (cfg_clk),
     .rst      (rst),
+    .scan_en  (scan_en),
     .in_valid (s_axil_awvalid),
     .in_ready (aw_in_ready),
     .in_data  (s_axil_awaddr),
@@ -95,6 +97,7 @@ module ofe_cfg (
   ofe_skid_buffer #(.WIDTH(36)) u_w_skid (
     .clk      (cfg_clk),
     .rst      (rst),
+    .scan_en  (scan_en),
     .in_valid (s_axil_wvalid),
     .in_ready (w_in_ready),
     .in_data  ({s_axil_wstrb, s_axil_wdata}),
@@ -106,6 +109,7 @@ module ofe_cfg (
   ofe_skid_buffer #(.WIDTH(2), .CLEAR_DATA(1'b1)) u_b_skid (
     .clk      (cfg_clk),
     .rst      (rst),
+    .scan_en  (scan_en),
     .in_valid (b_valid),
     .in_ready (b_ready),
     .in_data  (b_resp),
@@ -117,6 +121,7 @@ module ofe_cfg (
   ofe_skid_buffer #(.WIDTH(10)) u_ar_skid (
     .clk      (cfg_clk),
     .rst      (rst),
+    .scan_en  (scan_en),
     .in_valid (s_axil_arvalid),
     .in_ready (ar_in_ready),
     .in_data  (s_axil_araddr),
@@ -128,6 +133,7 @@ module ofe_cfg (
   ofe_skid_buffer #(.WIDTH(34), .CLEAR_DATA(1'b1)) u_r_skid (
     .clk      (cfg_clk),
     .rst      (rst),
+    .scan_en  (scan_en),
     .in_valid (r_valid),
     .in_ready (r_ready),
     .in_data  (r_payload),
@@ -218,7 +224,17 @@ module ofe_cfg (
   assign b_valid = write_fire;
   assign b_resp = is_listed(write_word) ? RESP_OKAY : RESP_SLVERR;
 
-  always_ff @(posedge cfg_clk) begin
+  // clock the registers on reset and on writes
+  logic register_clk;
+
+  ofe_clock_gate u_register_gate (
+    .clk    (cfg_clk),
+    .en     (rst || write_fire),
+    .test_en(scan_en),
+    .gclk   (register_clk)
+  );
+
+  always_ff @(posedge register_clk) begin
     if (rst) begin
       cfg_axi_id      <= '0;
       irq_en          <= '0;
@@ -231,7 +247,7 @@ module ofe_cfg (
       cfg_flow_base   <= '0;
       cfg_img_stride  <= '0;
       cfg_flow_stride <= '0;
-    end else if (write_fire) begin
+    end else begin
       case (write_word)
         REG_CTRL:      cfg_axi_id <= write_merged[11:8];
         REG_IRQ_EN:    irq_en <= write_merged[1:0];

@@ -973,25 +973,49 @@ module ofe_fetch (
   end
 
   // write reference words
+  logic ref_send;
+  logic ref_word_clk;
+
+  assign ref_send = rs_state == RS_REF_SEND && ref_free_out;
+
+  ofe_clock_gate u_ref_word_gate (
+    .clk    (clk),
+    .en     (ref_send),
+    .test_en(scan_en),
+    .gclk   (ref_word_clk)
+  );
+
+  always_ff @(posedge ref_word_clk) begin
+    ref_wr_addr <= {rs_n[0], rs_ref_addr};
+    // Select word 2 by its own bit, so that no index passes the 48 bytes of a line.
+    for (int b = 0; b < 16; b++)
+      ref_wr_data[8 * b +: 8] <= rs_word[1] ? ref_clamped[32 + b] : ref_clamped[16 * rs_word[0] + b];
+  end
+
   always_ff @(posedge clk) begin
-    if (rs_state == RS_REF_SEND && ref_free_out) begin
-      ref_wr_addr <= {rs_n[0], rs_ref_addr};
+    if (ref_send)
       rs_ref_addr <= rs_ref_addr + 7'd1;
-      // Select word 2 by its own bit, so that no index passes the 48 bytes of a line.
-      for (int b = 0; b < 16; b++)
-        ref_wr_data[8 * b +: 8] <= rs_word[1] ? ref_clamped[32 + b] : ref_clamped[16 * rs_word[0] + b];
-    end
     if (rs_state == RS_PLACE_SEND)
       rs_ref_addr <= '0;
   end
 
   // write window words
-  always_ff @(posedge clk) begin
-    if (rs_state == RS_FILL_WORD && fill_free && (!rs_fill_needs_beat || rd_valid)) begin
-      fill_line <= rs_fill_line;
-      fill_word <= rs_fill_word[2:0];
-      fill_data <= fill_word_data;
-    end
+  logic fill_send;
+  logic fill_word_clk;
+
+  assign fill_send = rs_state == RS_FILL_WORD && fill_free && (!rs_fill_needs_beat || rd_valid);
+
+  ofe_clock_gate u_fill_word_gate (
+    .clk    (clk),
+    .en     (fill_send),
+    .test_en(scan_en),
+    .gclk   (fill_word_clk)
+  );
+
+  always_ff @(posedge fill_word_clk) begin
+    fill_line <= rs_fill_line;
+    fill_word <= rs_fill_word[2:0];
+    fill_data <= fill_word_data;
   end
 
   // load seam entries

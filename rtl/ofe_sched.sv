@@ -498,9 +498,20 @@ module ofe_sched #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (retire_now)
-      retire_queue[queue_write] <= {update_err, update_v, update_u};
+  // clock each queue entry only when it is written
+  for (genvar k = 0; k < QUEUE_DEPTH; k++) begin : g_retire_entry
+    logic entry_clk;
+
+    ofe_clock_gate u_entry_gate (
+      .clk    (clk),
+      .en     (retire_now && queue_write == 2'(k)),
+      .test_en(scan_en),
+      .gclk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      retire_queue[k] <= {update_err, update_v, update_u};
+    end
   end
 
   // check loop and order

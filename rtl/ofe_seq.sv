@@ -3,6 +3,7 @@
 module ofe_seq (
   input  logic              clk,
   input  logic              rst,
+  input  logic              scan_en,
 
   input  logic              cfg_start,
   input  logic              cfg_stop,
@@ -121,19 +122,26 @@ module ofe_seq (
   assign job_end = (state == SEQ_RUN) && vote_level_done && wr_idle && !level_start && (level == 2'd0) && !job_fault;
   assign drain_end = (state == SEQ_DRAIN) && rd_idle && wr_idle;
 
-  always_ff @(posedge clk) begin
-    if (job_begin) begin
-      job_axi_id      <= cfg_axi_id;
-      job_w1          <= cfg_w1;
-      job_h1          <= cfg_h1;
-      job_addr_hi     <= cfg_addr_hi;
-      job_seam_base   <= cfg_seam_base;
-      job_ref_base    <= cfg_ref_base;
-      job_tgt_base    <= cfg_tgt_base;
-      job_flow_base   <= cfg_flow_base;
-      job_img_stride  <= cfg_img_stride;
-      job_flow_stride <= cfg_flow_stride;
-    end
+  logic job_clk;
+
+  ofe_clock_gate u_job_gate (
+    .clk    (clk),
+    .en     (job_begin),
+    .test_en(scan_en),
+    .gclk   (job_clk)
+  );
+
+  always_ff @(posedge job_clk) begin
+    job_axi_id      <= cfg_axi_id;
+    job_w1          <= cfg_w1;
+    job_h1          <= cfg_h1;
+    job_addr_hi     <= cfg_addr_hi;
+    job_seam_base   <= cfg_seam_base;
+    job_ref_base    <= cfg_ref_base;
+    job_tgt_base    <= cfg_tgt_base;
+    job_flow_base   <= cfg_flow_base;
+    job_img_stride  <= cfg_img_stride;
+    job_flow_stride <= cfg_flow_stride;
   end
 
   // walk the levels
@@ -214,21 +222,31 @@ module ofe_seq (
   assign up_width_round = {1'b0, job_w1} + 13'((2 << level) - 1);
   assign up_height_round = {1'b0, job_h1} + 13'((2 << level) - 1);
 
+  logic level_clk;
+
+  ofe_clock_gate u_level_gate (
+    .clk    (clk),
+    .en     (state == SEQ_SIZE),
+    .test_en(scan_en),
+    .gclk   (level_clk)
+  );
+
+  always_ff @(posedge level_clk) begin
+    lvl_top        <= level == 2'd3;
+    lvl_w          <= 12'(width_round >> level);
+    lvl_h          <= 12'(height_round >> level);
+    lvl_up_w       <= 12'(up_width_round >> level_above);
+    lvl_up_h       <= 12'(up_height_round >> level_above);
+    ref_base       <= job_ref_base[level];
+    tgt_base       <= job_tgt_base[level];
+    flow_base      <= job_flow_base[level];
+    img_stride     <= job_img_stride[level];
+    flow_stride    <= job_flow_stride[level];
+    up_flow_base   <= job_flow_base[level_above];
+    up_flow_stride <= job_flow_stride[level_above];
+  end
+
   always_ff @(posedge clk) begin
-    if (state == SEQ_SIZE) begin
-      lvl_top            <= level == 2'd3;
-      lvl_w              <= 12'(width_round >> level);
-      lvl_h              <= 12'(height_round >> level);
-      lvl_up_w           <= 12'(up_width_round >> level_above);
-      lvl_up_h           <= 12'(up_height_round >> level_above);
-      ref_base           <= job_ref_base[level];
-      tgt_base           <= job_tgt_base[level];
-      flow_base          <= job_flow_base[level];
-      img_stride         <= job_img_stride[level];
-      flow_stride        <= job_flow_stride[level];
-      up_flow_base       <= job_flow_base[level_above];
-      up_flow_stride     <= job_flow_stride[level_above];
-    end
     if (state == SEQ_TILES) begin
       lvl_tx_n <= 7'((lvl_w + 12'd31) >> 5);
       lvl_ty_n <= 7'((lvl_h + 12'd31) >> 5);

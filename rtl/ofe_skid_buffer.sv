@@ -6,6 +6,7 @@ module ofe_skid_buffer #(
 ) (
   input  logic             clk,
   input  logic             rst,
+  input  logic             scan_en,
   input  logic             in_valid,
   output logic             in_ready,
   input  logic [WIDTH-1:0] in_data,
@@ -43,16 +44,41 @@ module ofe_skid_buffer #(
     end
   end
 
-  // Capture every accepted word in the skid register as well, so that its enable does not wait for the ready input.
+  // gate each data word on its load
+  // Every accepted word is captured in the skid word as well, so that its enable does not wait for the ready input.
   // A buffer that drives block outputs clears its word at reset, so that no output is unknown before the first
   // transfer.
-  always_ff @(posedge clk) begin
+  logic out_load;
+  logic skid_load;
+  logic out_clk;
+  logic skid_clk;
+
+  assign out_load  = (CLEAR_DATA && rst) || (out_free && (skid_valid || in_valid));
+  assign skid_load = in_valid && in_ready;
+
+  ofe_clock_gate u_out_gate (
+    .clk    (clk),
+    .en     (out_load),
+    .test_en(scan_en),
+    .gclk   (out_clk)
+  );
+
+  ofe_clock_gate u_skid_gate (
+    .clk    (clk),
+    .en     (skid_load),
+    .test_en(scan_en),
+    .gclk   (skid_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
     if (CLEAR_DATA && rst)
       out_data <= '0;
-    else if (out_free && (skid_valid || in_valid))
+    else
       out_data <= skid_valid ? skid_data : in_data;
-    if (in_valid && in_ready)
-      skid_data <= in_data;
+  end
+
+  always_ff @(posedge skid_clk) begin
+    skid_data <= in_data;
   end
 
 endmodule

@@ -17,8 +17,18 @@ module ofe_sram_256x128 (
   assign macro_ce = ce & ~scan_en;
   assign macro_we = we & ~scan_en;
 
-  fakeram_256x128 u_macro (
+  // clock the macro only when it is enabled
+  logic macro_clk;
+
+  ofe_clock_gate u_clock_gate (
     .clk    (clk),
+    .en     (macro_ce),
+    .test_en(scan_en),
+    .gclk   (macro_clk)
+  );
+
+  fakeram_256x128 u_macro (
+    .clk    (macro_clk),
     .ce_in  (macro_ce),
     .we_in  (macro_we),
     .addr_in(addr),

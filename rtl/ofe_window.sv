@@ -67,7 +67,7 @@ module ofe_window #(
   logic [7:0]   lane_addr [4];
   logic [127:0] bank_data [4];
   logic [127:0] bank_q    [4];
-  logic [3:0]   lane_read_q;
+  logic [1:0]   pair_read_q;
 
   assign lane_addr[0] = {pair0_row, even_word};
   assign lane_addr[1] = {pair0_row, odd_word};
@@ -121,18 +121,32 @@ module ofe_window #(
 
   always_ff @(posedge clk) begin
     if (rst)
-      lane_read_q <= '0;
+      pair_read_q <= '0;
     else
-      lane_read_q <= lane_read;
-    for (int b = 0; b < 4; b++)
-      if (lane_read_q[b])
-        bank_q[b] <= bank_data[b];
+      pair_read_q <= bank_read;
     swap_q[0]   <= word_swap;
     offset_q[0] <= byte_offset;
     top_q[0]    <= top_odd;
     swap_q[1]   <= swap_q[0];
     offset_q[1] <= offset_q[0];
     top_q[1]    <= top_q[0];
+  end
+
+  // take each pair's read data on the edge after its read
+  for (genvar p = 0; p < 2; p++) begin : g_pair_read
+    logic pair_clk;
+
+    ofe_clock_gate u_read_gate (
+      .clk    (clk),
+      .en     (pair_read_q[p]),
+      .test_en(scan_en),
+      .gclk   (pair_clk)
+    );
+
+    always_ff @(posedge pair_clk) begin
+      bank_q[2*p]   <= bank_data[2*p];
+      bank_q[2*p+1] <= bank_data[2*p+1];
+    end
   end
 
   // align each bank pair

@@ -109,6 +109,7 @@ module schorl_ofe #(
   ofe_cfg u_cfg (
     .cfg_clk        (cfg_clk),
     .rst            (cfg_rst),
+    .scan_en        (scan_en),
     .active         (cfg_active),
     .s_axil_awaddr  (s_axil_awaddr[11:2]),
     .s_axil_awvalid (s_axil_awvalid),
@@ -181,6 +182,7 @@ module schorl_ofe #(
   ofe_seq u_seq (
     .clk               (clk),
     .rst               (rst),
+    .scan_en           (scan_en),
     .cfg_start         (cfg_start),
     .cfg_stop          (cfg_stop),
     .cfg_clear_done    (cfg_clear_done),
@@ -338,6 +340,7 @@ module schorl_ofe #(
   ofe_axi_rd u_axi_rd (
     .clk          (clk),
     .rst          (rst),
+    .scan_en      (scan_en),
     .active       (active),
     .level_start  (level_start),
     .job_abort    (job_abort),
@@ -701,6 +704,7 @@ module schorl_ofe #(
   ofe_axi_wr u_axi_wr (
     .clk          (clk),
     .rst          (rst),
+    .scan_en      (scan_en),
     .active       (active),
     .level_start  (level_start),
     .job_abort    (job_abort),
