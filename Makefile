@@ -175,6 +175,7 @@ signoff: final views
 	$(MAKE) --no-print-directory reset-sim || status=1; \
 	$(MAKE) --no-print-directory window-check || status=1; \
 	$(MAKE) --no-print-directory check-views || status=1; \
+	$(MAKE) --no-print-directory port-macro || status=1; \
 	exit $$status
 
 # split the sign-off power by group, macro, unit and clock gate
@@ -184,6 +185,19 @@ POWER_OUT ?= $(SIGNOFF_OUT)
 power-breakdown:
 	$(PYTHON) scripts/power_breakdown.py --power $(POWER_OUT)/power --activity $(POWER_OUT)/activity/activity.tcl \
 	  --netlist $(BUILD)/final.v --limits signoff/schorl_ofe.limits.toml | tee $(BUILD)/reports/power_breakdown.txt
+
+# check that a register separates every port from the macros
+# The test controls are held by case analysis in functional mode, and the resets reach macro enables only through
+# the test-mode bypass of their synchronizers.
+PORT_MACRO_NETLIST ?= $(BUILD)/final.v
+PORT_MACRO_STATIC := --static scan_en --static test_mode --static rst_n --static cfg_rst_n
+.PHONY: port-macro test-port-macro
+
+port-macro:
+	$(PYTHON) scripts/port_macro_check.py $(PORT_MACRO_NETLIST) $(PORT_MACRO_STATIC)
+
+test-port-macro:
+	$(PYTHON) tests/port_macro_check_broken.py $(PORT_MACRO_NETLIST) --work build/test_port_macro $(PORT_MACRO_STATIC)
 
 # check constraints and taps on the placed design
 early: $(BUILD)/place.def
@@ -238,7 +252,7 @@ equivalence: $(BUILD)/place.def
 
 # continuous integration: every step runs, and the last line counts them
 CI_STEPS := model reset-sim test-reset-sim window-check test-window-check test-tile-time released-views function \
-  place check-floorplan test-check-floorplan scan-sim test-scan-sim equivalence early
+  place check-floorplan test-check-floorplan scan-sim test-scan-sim port-macro test-port-macro equivalence early
 CI_OUT := build/ci
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
@@ -282,6 +296,12 @@ ci-released-views:
 ci-scan-sim: scan-sim
 
 ci-test-scan-sim: test-scan-sim
+
+ci-port-macro: $(BUILD)/place.def
+	$(MAKE) --no-print-directory port-macro PORT_MACRO_NETLIST=$(BUILD)/place.v
+
+ci-test-port-macro: $(BUILD)/place.def
+	$(MAKE) --no-print-directory test-port-macro PORT_MACRO_NETLIST=$(BUILD)/place.v
 
 ci-equivalence: equivalence
 
