@@ -15,26 +15,32 @@ set dbu [$block getDefUnits]
 set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
 
-# detach the macro clock pins
-# The tree builder would put the nine macros on a tree of their own, far earlier than their registers
-set macro_clocks {}
+# detach the macro clock gates
+# Each macro's clock pin is driven by its own clock gate. The tree builder would put the nine macro gates on a tree
+# of their own, far earlier than their registers, so the gates leave the tree and join it again below.
+set macro_gates {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   foreach iterm [$inst getITerms] {
-    if {![$iterm isInputSignal] && [$iterm getSigType] ne "CLOCK"} continue
     if {[lsearch -exact {clk wclk rclk} [[$iterm getMTerm] getName]] < 0} continue
-    lappend macro_clocks [list $iterm [$iterm getNet]]
-    $iterm disconnect
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      error "clock pin [$inst getName]/[[$iterm getMTerm] getName] is not driven by a clock gate"
+    }
+    set gate [$driver getInst]
+    set gate_clock [$gate findITerm CLK]
+    lappend macro_gates [list $iterm $gate [$gate_clock getNet]]
+    $gate_clock disconnect
   }
 }
-puts "detached [llength $macro_clocks] macro clock pins"
+puts "detached [llength $macro_gates] macro clock gates"
 
 # build the trees
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -sink_clustering_buffer $cts_leaf_buffer \
   -max_skew $cts_max_skew -apply_ndr none
 
-# hang the macros on the register tree
-# A fakeram clock pin loads its wire heavily, so each macro gets a buffer of its own at the pin, fed from the
+# hang the macro gates on the register tree
+# A fakeram clock pin loads its wire heavily, so each gate is moved beside its pin, sized up, and fed from the
 # ungated tree net whose arrival plus the way to the macro comes nearest the mean register latency
 proc tree_nets {source} {
   set nets {}
@@ -66,10 +72,9 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 estimate_parasitics -placement
 set target [mean_clock_arrival clk slow]
-set buffer_master [[ord::get_db] findMaster $macro_clock_buffer]
-set index 0
-foreach item $macro_clocks {
-  lassign $item iterm root
+set gate_master [[ord::get_db] findMaster $macro_clock_gate]
+foreach item $macro_gates {
+  lassign $item iterm gate root
   lassign [$iterm getAvgXY] found pin_x pin_y
   set macro [$iterm getInst]
   set best ""
@@ -79,7 +84,7 @@ foreach item $macro_clocks {
     lassign [$driver getAvgXY] found x y
     set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
     set driver_pin [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
-    set estimate [expr {[rise_arrival $driver_pin] + $macro_buffer_delay + $clock_wire_delay * $distance}]
+    set estimate [expr {[rise_arrival $driver_pin] + $macro_gate_delay + $clock_wire_delay * $distance}]
     if {abs($estimate - $target) < $best_error} {
       set best $net
       set best_error [expr {abs($estimate - $target)}]
@@ -87,18 +92,13 @@ foreach item $macro_clocks {
     }
   }
   if {$best eq ""} { error "no tree net of [$root getName] for [$macro getName]" }
-  set buffer [odb::dbInst_create $block $buffer_master macro_clock_buffer_$index]
+  $gate swapMaster $gate_master
   set side [expr {[lsearch -exact {MY R180} [$macro getOrient]] >= 0 ? 1 : -1}]
-  $buffer setLocation [expr {round($pin_x + $side * 3.0 * $dbu)}] [expr {round($pin_y)}]
-  $buffer setPlacementStatus PLACED
-  set net [odb::dbNet_create $block macro_clock_net_$index]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $best
-  [$buffer findITerm Y] connect $net
-  $iterm connect $net
-  incr index
-  puts [format "%s/%s from %s, estimated %.1f ps against a mean of %.1f ps" [$macro getName] \
-    [[$iterm getMTerm] getName] [$best getName] $best_estimate $target]
+  $gate setLocation [expr {round($pin_x + $side * 3.0 * $dbu)}] [expr {round($pin_y)}]
+  $gate setPlacementStatus PLACED
+  [$gate findITerm CLK] connect $best
+  puts [format "%s/%s through %s from %s, estimated %.1f ps against a mean of %.1f ps" [$macro getName] \
+    [[$iterm getMTerm] getName] [$gate getName] [$best getName] $best_estimate $target]
 }
 global_connect
 detailed_placement

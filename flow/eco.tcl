@@ -46,6 +46,13 @@ set_extraction_rules_file $platform_dir/rcx_patterns.rules
 remove_fillers
 set original [snapshot]
 global_route -start_incremental
+
+# repair the test controls' trees
+# The functional constraints hold scan_en and test_mode constant, which hides the slew on their nets from repair,
+# while sign-off checks the slew of every net in both modes
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_design
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent

@@ -91,8 +91,8 @@ set clock_setup_margin 10
 set clock_hold_margin 10
 set macro_hold_margin 10
 set hold_buffer_percent 20
-set macro_clock_buffer BUFx12f_ASAP7_75t_L
-set macro_buffer_delay 30
+set macro_clock_gate ICGx4_ASAP7_75t_L
+set macro_gate_delay 40
 set clock_wire_delay 0.3
 set port_register_window 30
 
