@@ -13,6 +13,11 @@ synth = "build/flow/synth.v"
 def = "build/flow/final.def"
 gds = "build/flow/final.gds"
 
+# workload power of release 1.1, 15% below release 1.0's 92.7 mW
+[[goal]]
+figure = "power_mw"
+max = 78.8
+
 # supply feeds as the SoC's bumps would give them
 # The SoC's bumps are assumed on a 54 um grid for each rail, which is four M9 strap pitches of that net, so that
 # every bump lands on a strap. Each bump feeds five points along its strap under an assumed 16 um pad, because a
