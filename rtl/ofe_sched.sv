@@ -461,7 +461,8 @@ module ofe_sched #(
   end
 
   // queue retired patches
-  logic [45:0] retire_queue [QUEUE_DEPTH];
+  // The queue is a packed array, because each entry is written on its own gated clock.
+  logic [QUEUE_DEPTH-1:0][45:0] retire_queue;
   logic [1:0]  queue_write;
   logic [1:0]  queue_read;
   logic [1:0]  queue_count;

@@ -66,7 +66,9 @@ module ofe_window #(
   // address banks by line and word parity
   logic [7:0]   lane_addr [4];
   logic [127:0] bank_data [4];
-  logic [127:0] bank_q    [4];
+  // The bank read registers are a packed array, because each pair writes its half on its own gated clock and an
+  // unpacked array written on several clocks is read as a memory.
+  logic [3:0][127:0] bank_q;
   logic [1:0]   pair_read_q;
 
   assign lane_addr[0] = {pair0_row, even_word};
