@@ -55,6 +55,11 @@ repair_design
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_design
 repair_timing -setup -setup_margin $eco_setup_margin
+
+# hold the macro inputs with more margin
+# Each macro clock now passes its gate, and sign-off read the hold at a target bank's data pins 11 ps tighter at the
+# fast corner than the flow's extraction did
+set_clock_uncertainty -hold $eco_macro_hold_margin [get_pins {*u_macro/clk *u_macro/wclk *u_macro/rclk}]
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement
 
