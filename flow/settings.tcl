@@ -107,5 +107,5 @@ set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILL
 
 # ECO
 set eco_setup_margin 0
-set eco_hold_margin 5
+set eco_hold_margin 10
 set eco_macro_hold_margin 20
