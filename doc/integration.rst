@@ -153,15 +153,15 @@ insertion delay is the middle of the view's clock tree path.
 =========================== ========= ======= ======== ============= ============
 Pins                        Direction Clock   Budget   Setup margin  Hold margin
 =========================== ========= ======= ======== ============= ============
-``m_axi_*``                 in        clk     340 ps   93.7 ps       34.9 ps
-``m_axi_*``                 out       clk     340 ps   201.1 ps      39.7 ps
-``s_axil_*``                in        cfg_clk 925 ps   392.0 ps      22.8 ps
-``s_axil_*``                out       cfg_clk 925 ps   489.3 ps      52.4 ps
-``irq``                     out       cfg_clk 420 ps   983.0 ps      103.1 ps
-``scan_in[14:0]``           in        clk     340 ps   212.7 ps      39.3 ps
-``scan_out[14:0]``          out       clk     340 ps   203.1 ps      83.1 ps
-``scan_in[15]``             in        cfg_clk 925 ps   577.0 ps      32.3 ps
-``scan_out[15]``            out       cfg_clk 925 ps   496.6 ps      105.6 ps
+``m_axi_*``                 in        clk     340 ps   119.4 ps      52.5 ps
+``m_axi_*``                 out       clk     340 ps   257.8 ps      29.0 ps
+``s_axil_*``                in        cfg_clk 925 ps   489.3 ps      29.8 ps
+``s_axil_*``                out       cfg_clk 925 ps   494.5 ps      55.7 ps
+``irq``                     out       cfg_clk 420 ps   1,038.3 ps    80.0 ps
+``scan_in[14:0]``           in        clk     340 ps   220.1 ps      49.4 ps
+``scan_out[14:0]``          out       clk     340 ps   208.6 ps      79.1 ps
+``scan_in[15]``             in        cfg_clk 925 ps   510.3 ps      58.8 ps
+``scan_out[15]``            out       cfg_clk 925 ps   413.8 ps      142.2 ps
 =========================== ========= ======= ======== ============= ============
 
 The views carry no arc for the pins that the design leaves constant or unread (``m_axi_araddr[3:0]``,
@@ -188,16 +188,18 @@ the SoC's clock tree against that mean.
 =========== ====== ============================= ============================
 Clock       Corner Mean arrival at the registers Clock tree path in the view
 =========== ====== ============================= ============================
-``clk``     SS     191.6 ps                      173.5 to 226.0 ps
-``cfg_clk`` SS     208.7 ps                      207.0 to 222.6 ps
-``clk``     FF     118.4 ps                      106.7 to 144.2 ps
-``cfg_clk`` FF     124.3 ps                      123.1 to 132.7 ps
+``clk``     SS     212.1 ps                      200.7 to 257.1 ps
+``cfg_clk`` SS     237.0 ps                      230.7 to 252.3 ps
+``clk``     FF     133.1 ps                      124.6 to 175.6 ps
+``cfg_clk`` FF     143.2 ps                      139.1 to 153.3 ps
 =========== ====== ============================= ============================
 
 The mean arrival is printed by ``make views`` for an ideal edge at the pin, and the clock tree path is read at a
-20 ps transition on the pin. The two trees differ by 17.1 ps at the slow corner, because their balancing used the
-ports' driving cell, which the views leave out. With that driving cell, the block's clock report of run r12 gives
-means 1.5 ps apart at the slow corner and 0.9 ps at the fast one.
+20 ps transition on the pin. The two trees differ by 24.9 ps at the slow corner, because their balancing used the
+ports' driving cell, which the views leave out. With that driving cell, the sign-off timing of run r15 gives mean
+arrivals of 245.0 ps and 245.8 ps at the slow corner and 145.5 ps and 147.6 ps at the fast one. Each macro's clock
+pin is driven by its own clock gate, fed from the register tree at about the mean register latency, so the macros
+add no insertion delay of their own.
 
 Resets and test
 ---------------
@@ -209,13 +211,13 @@ reset two edges after the pin falls, although the port closes at once. Assert ``
 the memory side of the AXI4 port, or after ``STOP`` and ``IDLE``, because AXI4 has no abort.
 
 In scan test, set ``test_mode`` to 1, which bypasses the reset synchronizers, and shift at up to 100 MHz on both
-clock pins with ``scan_en`` at 1. The four reset-synchronizer flops are not on the chains. A full load takes 935 shift
-cycles, 9.35 us at 100 MHz.
+clock pins with ``scan_en`` at 1. The four reset-synchronizer flops are not on the chains. A full load takes 934 shift
+cycles, 9.34 us at 100 MHz.
 
 ======== ======= ===========================================
 Chains   Clock   Flops on each
 ======== ======= ===========================================
-0 to 14  clk     934, except 935 on chains 3, 7, 11 and 14
+0 to 14  clk     934, except 933 on chains 0, 5 and 10
 15       cfg_clk 704
 ======== ======= ===========================================
 
@@ -229,18 +231,20 @@ The block's static IR drop must stay within 3% of the supply on each rail. This 
 the SoC's grid down to the M9 straps comes on top of it and must be budgeted at the SoC's level. The drop was analysed
 at the typical corner with the cells' power on the sign-off workload and each macro's own Liberty power, to which the
 specification's 4 mW for each ``fakeram_256x128`` and 2 mW for each other macro were added. The macro models draw
-1.345 pJ on every clock edge and 0.13 mW of leakage, about 3.3 mW at 1.188 GHz for each clock pin.
+1.345 pJ on every edge of a clock pin and 0.13 mW of leakage. Each macro's clock pin is gated by its enable, so its
+own power follows the share of cycles on which the macro is enabled (run r15).
 
-======================================= ===== ================= ===== ============
-Macro                                   Count Own Liberty power Added Carried
-======================================= ===== ================= ===== ============
-``fakeram_256x128`` (window, reference) 5     about 3.3 mW      4 mW  about 7.3 mW
-``fakeram7_64x256`` (templates)         2     about 3.3 mW      2 mW  about 5.3 mW
-``fakeram_256x64`` (patch memory)       1     about 3.3 mW      2 mW  about 5.3 mW
-``fakeregfile_128x64`` (output queue)   1     about 6.5 mW      2 mW  about 8.5 mW
-======================================= ===== ================= ===== ============
+===================================== ===== ============= ============= ===== =============
+Macro                                 Count Enabled on    Own power     Added Carried
+===================================== ===== ============= ============= ===== =============
+``fakeram_256x128`` (target banks)    4     53% to 54%    1.8 to 1.9 mW 4 mW  5.8 to 5.9 mW
+``fakeram_256x128`` (reference)       1     16%           0.6 mW        4 mW  4.6 mW
+``fakeram7_64x256`` (templates)       2     57%           2.0 mW        2 mW  4.0 mW
+``fakeram_256x64`` (patch memory)     1     11%           0.5 mW        2 mW  2.5 mW
+``fakeregfile_128x64`` (output queue) 1     23% each port 1.6 mW        2 mW  3.6 mW
+===================================== ===== ============= ============= ===== =============
 
-The output queue's register file has two clock pins, so its own power is twice that of the others.
+The block drew 68.2 mW on the workload at the typical corner (run r15), 28 mW of it the specification's macro power.
 
 The analysis fed each rail as the SoC's grid must feed it. The SoC must connect each rail to the block's M9 straps
 at least this densely:
@@ -252,7 +256,7 @@ at least this densely:
 The analysis placed the feeds on the VSS straps at x = 7.484, 61.484, 115.484, 169.484 and 223.484 um and on the VDD
 straps at x = 27.734, 81.734, 135.734, 189.734 and 243.734 um, each in three rows centred at y = 30, 84 and 138 um.
 
-With that feed the drop was 2.45% on VDD and 1.86% on VSS (r12). A sparser feed, or one that meets the straps at a
+With that feed the drop was 1.25% on VDD and 1.40% on VSS (run r15). A sparser feed, or one that meets the straps at a
 single point, raises the block's drop in the thin M9 above what was analysed.
 
 Keep-out
@@ -272,4 +276,7 @@ with that view and 10% of derate each way. The following figures therefore rest 
 - the macros' power, and with it the power on the workload and the IR drop.
 
 The port timing of the Liberty views does not depend on the macros' view: no port reaches a macro pin, or is reached
-from one, without a register between them (checked on a trial build of commit c0a6fda).
+from one, without a register between them. ``make port-macro`` checks this on the routed netlist, through the clock
+gates as well, and leaves out only ``scan_en`` and ``test_mode``, which are held constant in functional mode, and
+``rst_n`` and ``cfg_rst_n``, which reach the macros' enables only through the test-mode bypass of the reset
+synchronizers.
