@@ -152,8 +152,12 @@ back.
 Mutants that survive
 --------------------
 
-Four of thirty mutants survive (bar: 26 caught) and five of twenty in control logic (bar: 14). Mutant 3 is new to
-this sample; the others were survivors of release 1.0 under other numbers.
+On the RTL of commit 999aea4, the function checks caught 26 of 30 mutants (bar 26) and 15 of 20 in control logic
+(bar 14); the new survivor, bit 1 of the fetch unit's beat slot stuck at 0 in the state that places a tile's window,
+changes nothing, because the slot is 0 whenever the fetch waits there, but the prover could not then model the
+design. With the packed arrays of commit dbe3a63 the prover models it and proves that mutant equivalent, and the
+function checks of the release commit catch 27 of 30 (one more proved equivalent) and 15 of 20. The survivors are
+those of release 1.0:
 
 .. list-table::
    :header-rows: 1
@@ -162,11 +166,7 @@ this sample; the others were survivors of release 1.0 under other numbers.
      - Why no bench run catches it
    * - 0, bit 15 of ``CLAMP_COUNT`` stuck at 0
      - It needs 32,768 clamped patches in one job, which the bench's 1 MB memory cannot hold.
-   * - 3, bit 1 of the fetch unit's beat slot stuck at 0 in the state that places a tile's window
-     - The slot is set to 0 when a tile opens and again at the end of its flow beats, so it is 0 whenever the
-       fetch waits to place a window. The mutant changes nothing; the proof that would set it aside could not
-       model the design.
-   * - 9, the warp's row counter active while idle
+   * - 10, the warp's row counter active while idle
      - It only adds idle bank reads, which delay fill words by a few cycles; no port shows it.
    * - 16, the vote column clock gate on the inverted clock
      - The registers load half a cycle early with the same data: a timing fault, which simulation without delays
@@ -179,8 +179,8 @@ this sample; the others were survivors of release 1.0 under other numbers.
      - The fetch unit sends a tile's starting flows before its window, and a load also waits for its window, so
        the guard never binds.
 
-No drawn mutant fell on a new clock gate's enable. A gate whose enable is stuck at 1 would load its registers on
-every edge; the bench's flows and ports would show it for the data words, but not for a macro, whose own enable pin
-still stops it, so such a macro mutant would survive. Not checked by a run.
+No drawn mutant fell on a new clock gate's enable. A macro gate whose enable is stuck at 1 would clock the macro on
+every edge while its own enable pin still stops it, which no port shows, so such a mutant would survive. No run
+covers it.
 
 Not run in this record: DRC, LVS, coverage, mutants and gate simulation, which the release run makes.

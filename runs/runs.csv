@@ -19,3 +19,4 @@ r12,final,22.3,0.0,9.1,0,0,12037.0,80551,25.8,9.1,92.7,b0e80aa
 r13,final,22.3,0.0,9.1,0,0,12037.0,80551,25.8,9.1,92.7,f469e63
 r14,power,,,,,,,,,,92.7,f469e63
 r15,final,18.3,0.0,10.7,0,0,11839.0,78175,27.9,11.5,69.5,e16f99d
+r16,final,18.3,0.0,10.7,0,0,11839.0,78175,27.9,11.5,69.5,3bf82cc
