@@ -5,9 +5,9 @@ Schorl-OFE is delivered as one flat hard macro, ``schorl_ofe``, for the vision c
 what you receive and what the SoC must provide around the block. The behaviour at the ports is specified in the
 interface description.
 
-The figures below come from the released views in ``views/`` and from run r12, the clean build of commit b0e80aa
-whose views those are (``make final`` and ``make views`` at eight threads). The release run r13 rebuilt the same
-views from a clean clone and found them equal, so its figures are the same.
+The figures below come from the released views of release 1.1 in ``views/`` and from its release run r16, which
+rebuilt the layout of commit 3bf82cc from a clean clone (``make final`` and ``make views`` at eight threads) and found
+the views equal to the committed ones.
 
 The block measures 253.53 x 169.02 um (1.5:1, 42,852 um2). Its core runs from (2.484, 2.16) to (251.046, 166.86) um,
 and the keep-out for the process and temperature monitor is (233.53, 149.02) to (253.53, 169.02) um.
@@ -153,15 +153,15 @@ insertion delay is the middle of the view's clock tree path.
 =========================== ========= ======= ======== ============= ============
 Pins                        Direction Clock   Budget   Setup margin  Hold margin
 =========================== ========= ======= ======== ============= ============
-``m_axi_*``                 in        clk     340 ps   119.4 ps      52.5 ps
-``m_axi_*``                 out       clk     340 ps   257.8 ps      29.0 ps
-``s_axil_*``                in        cfg_clk 925 ps   489.3 ps      29.8 ps
-``s_axil_*``                out       cfg_clk 925 ps   494.5 ps      55.7 ps
-``irq``                     out       cfg_clk 420 ps   1,038.3 ps    80.0 ps
-``scan_in[14:0]``           in        clk     340 ps   220.1 ps      49.4 ps
-``scan_out[14:0]``          out       clk     340 ps   208.6 ps      79.1 ps
-``scan_in[15]``             in        cfg_clk 925 ps   510.3 ps      58.8 ps
-``scan_out[15]``            out       cfg_clk 925 ps   413.8 ps      142.2 ps
+``m_axi_*``                 in        clk     340 ps   113.2 ps      37.2 ps
+``m_axi_*``                 out       clk     340 ps   230.4 ps      40.9 ps
+``s_axil_*``                in        cfg_clk 925 ps   468.7 ps      27.3 ps
+``s_axil_*``                out       cfg_clk 925 ps   488.1 ps      59.9 ps
+``irq``                     out       cfg_clk 420 ps   1,016.7 ps    86.2 ps
+``scan_in[14:0]``           in        clk     340 ps   199.4 ps      39.4 ps
+``scan_out[14:0]``          out       clk     340 ps   182.9 ps      90.5 ps
+``scan_in[15]``             in        cfg_clk 925 ps   556.7 ps      37.7 ps
+``scan_out[15]``            out       cfg_clk 925 ps   501.7 ps      104.6 ps
 =========================== ========= ======= ======== ============= ============
 
 The views carry no arc for the pins that the design leaves constant or unread (``m_axi_araddr[3:0]``,
@@ -188,18 +188,21 @@ the SoC's clock tree against that mean.
 =========== ====== ============================= ============================
 Clock       Corner Mean arrival at the registers Clock tree path in the view
 =========== ====== ============================= ============================
-``clk``     SS     212.1 ps                      200.7 to 257.1 ps
-``cfg_clk`` SS     237.0 ps                      230.7 to 252.3 ps
-``clk``     FF     133.1 ps                      124.6 to 175.6 ps
-``cfg_clk`` FF     143.2 ps                      139.1 to 153.3 ps
+``clk``     SS     221.8 ps                      205.1 to 258.1 ps
+``cfg_clk`` SS     240.1 ps                      226.8 to 254.9 ps
+``clk``     FF     138.4 ps                      128.3 to 161.5 ps
+``cfg_clk`` FF     149.4 ps                      143.0 to 159.7 ps
 =========== ====== ============================= ============================
 
 The mean arrival is printed by ``make views`` for an ideal edge at the pin, and the clock tree path is read at a
-20 ps transition on the pin. The two trees differ by 24.9 ps at the slow corner, because their balancing used the
-ports' driving cell, which the views leave out. With that driving cell, the sign-off timing of run r15 gives mean
-arrivals of 245.0 ps and 245.8 ps at the slow corner and 145.5 ps and 147.6 ps at the fast one. Each macro's clock
-pin is driven by its own clock gate, fed from the register tree at about the mean register latency, so the macros
-add no insertion delay of their own.
+20 ps transition on the pin. The two trees differ by 18.3 ps at the slow corner, because their balancing used the
+ports' driving cell, which the views leave out. With that driving cell, the sign-off timing of run r16 gives mean
+arrivals of 256.6 ps for ``clk`` and 251.5 ps for ``cfg_clk`` at the slow corner and 151.4 ps and 154.8 ps at the
+fast one. Each macro's clock
+pin is driven by its own clock gate, fed from the register tree near the mean register latency, so the macros add no
+insertion delay of their own: their clock pins arrive between 2.7 ps before and 19.9 ps after the mean register
+arrival at the slow corner, and between 2.9 ps before and 11.2 ps after it at the fast corner (clock report of run
+r16).
 
 Resets and test
 ---------------
@@ -232,7 +235,7 @@ the SoC's grid down to the M9 straps comes on top of it and must be budgeted at 
 at the typical corner with the cells' power on the sign-off workload and each macro's own Liberty power, to which the
 specification's 4 mW for each ``fakeram_256x128`` and 2 mW for each other macro were added. The macro models draw
 1.345 pJ on every edge of a clock pin and 0.13 mW of leakage. Each macro's clock pin is gated by its enable, so its
-own power follows the share of cycles on which the macro is enabled (run r15).
+own power follows the share of cycles on which the macro is enabled (run r16).
 
 ===================================== ===== ============= ============= ===== =============
 Macro                                 Count Enabled on    Own power     Added Carried
@@ -244,7 +247,7 @@ Macro                                 Count Enabled on    Own power     Added Ca
 ``fakeregfile_128x64`` (output queue) 1     23% each port 1.6 mW        2 mW  3.6 mW
 ===================================== ===== ============= ============= ===== =============
 
-The block drew 68.2 mW on the workload at the typical corner (run r15), 28 mW of it the specification's macro power.
+The block drew 69.5 mW on the workload at the typical corner (run r16), 28 mW of it the specification's macro power.
 
 The analysis fed each rail as the SoC's grid must feed it. The SoC must connect each rail to the block's M9 straps
 at least this densely:
@@ -256,7 +259,7 @@ at least this densely:
 The analysis placed the feeds on the VSS straps at x = 7.484, 61.484, 115.484, 169.484 and 223.484 um and on the VDD
 straps at x = 27.734, 81.734, 135.734, 189.734 and 243.734 um, each in three rows centred at y = 30, 84 and 138 um.
 
-With that feed the drop was 1.25% on VDD and 1.40% on VSS (run r15). A sparser feed, or one that meets the straps at a
+With that feed the drop was 1.12% on VDD and 1.43% on VSS (run r16). A sparser feed, or one that meets the straps at a
 single point, raises the block's drop in the thin M9 above what was analysed.
 
 Keep-out
