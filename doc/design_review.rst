@@ -265,3 +265,97 @@ with the macros' behavioural models and the kit's Liberty to recompute figures.
      - The queue never writes the entry that it reads in the same cycle, because an entry is reserved again only
        after the cycle in which its read frees it. An assertion in the queue's wrapper fails on such a cycle.
      - Assertion ``no_read_of_written_entry`` in every bench run
+
+Spare cells, decoupling cells and macro clock taps
+--------------------------------------------------
+
+Release 1.2 adds spare cells and decoupling cells to the layout and chooses the macro gates' taps by timing. The
+plan (Floorplan: Spare cells, Decoupling and fill; Clock gating: the macro gates' taps) was reviewed before the
+layout scripts, from the requirements and that plan alone, with the kit's cell views and the release 1.1 layout to
+recompute figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 35 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R26
+     - Taps chosen on the placed layout do not hold on the routed one. In release 1.1 all ten gates were estimated
+       within 2.2 ps of the mean at the tree stage, and the routed layout, extracted as sign-off extracts it, puts
+       six macro clock pins 14.4 ps to 21.0 ps after the mean at the slow corner. Repair, routing and the ECO run
+       after the choice, and nothing checks the taps again.
+     - major
+     - The ECO times every macro clock pin on the routed layout, extracted as sign-off extracts it, and moves a gate
+       that misses the mean by more than 4 ps to the tap whose timed arrival brings it nearest. The clock report
+       fails when a macro clock pin lies more than 10 ps from the mean at the slow corner; it failed on release
+       1.1's layout.
+     - Clock report of the release run (each macro pin's arrival, before and after, in the run record)
+   * - R27
+     - Each tap is judged at the macro pin alone, but the gate's wire also loads the tap net: one leaf net that
+       feeds two macro gates carries 79.6 fF with a 97 ps transition, which delays every register on it.
+     - minor
+     - None in the choice. The clock report's window for the port registers, the two trees' means and sign-off's
+       clock transition and timing checks read every sink after the change.
+     - Clock report and sign-off timing of the release run
+   * - R28
+     - The fill command takes each gap's threshold flavor from the cell on its left. With RVT decoupling cells
+       only, every gap after an LVT or SLVT cell gets plain filler, and the clock buffers and macro gates are LVT
+       and many lane gates SLVT, so the rows that the plan names get the least decoupling (about 15% of the free
+       sites).
+     - major
+     - The decoupling and filler cells are listed in all three flavors.
+     - Cell census of the release run (decoupling cells by flavor)
+   * - R29
+     - The kit's Liberty has no decoupling cell, which is not zero leakage. The decoupling cells take about
+       14,800 um2 of free sites, more than the logic, and their leakage is in neither the power figure nor the
+       hand-off Liberty.
+     - minor
+     - The specification says that sign-off's power counts no leakage for them, and their leakage and
+       capacitance are estimated from the kit's transistor netlists and models, and reported apart.
+     - ``make decap-spice``, reported in the run record of the release
+   * - R30
+     - The only ECO in the flow removes fill, resizes and adds cells and fills again, so every base layer changes.
+       Nothing yet fixes a fault in the metal layers alone, which is what spare cells are for.
+     - major
+     - Open. The spares are placed and checked in this release; a metal-only fix flow, with a check that only
+       metal changed, is not part of it, and the README lists it as open.
+     - None in this release
+   * - R31
+     - A fix that uses a spare flop leaves a working flop off every chain, and the spare check (every input tied,
+       every output open) then fails on it.
+     - minor
+     - The specification says that a used spare flop is not scanned and that a fix lists its used spares for the
+       spare check.
+     - None until a fix uses a spare
+   * - R32
+     - "The nearest leaf net of its clock" can lie behind an unrelated clock gate, such as a lane's, which would
+       clock the fixed flop on the wrong edges, and hold into it was not planned.
+     - minor
+     - A fix taps a leaf of the same gated or ungated clock as the registers that it joins, and is timed for hold
+       at the fast corner.
+     - The specification (Spare cells)
+   * - R33
+     - The plan counted about 60 groups, but 70 grid points lie on the core before any dense window or added
+       group, and the 60% density threshold sat inside the band where the placer's 62% target puts the dense
+       windows, so the count would swing with small placement changes.
+     - minor
+     - Grid points on a macro, the fence or the keep-out get no group; the threshold is 55%, below the dense
+       windows' band, and the count (about 75) is restated; placement repeats exactly at a fixed thread count.
+     - The spare listing and census of the release run
+   * - R34
+     - The 20 um reach is measured straight, while a fix is routed across and along, up to 1.4 times as long, and
+       the register-file fence's centre is 18.4 um from the nearest free row outside it.
+     - minor
+     - The specification says how the reach is measured. The spare check measures every functional cell, the
+       fence's included.
+     - ``make spare-check`` in the release run
+   * - R35
+     - All spare inputs were tied low, so a constant 1 for a fix would take one of the group's two inverters, and
+       a fix that needs both a multiplexer's select inverter and a flop's inverted output has none left.
+     - minor
+     - The second row's tie cell is ``TIEHIx1``, the same width, so each group carries both constants.
+     - ``make spare-check`` and the spare listing of the release run

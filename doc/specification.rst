@@ -447,7 +447,11 @@ take 12.8 mW, 19.1 mW less than before.
 
 The layout moves each macro's gate beside the macro's clock pin, sizes it to ``ICGx4`` and drives it from the
 register tree, as the macro's clock buffer was before, so that the macro's clock arrives at about the mean register
-latency. At the slow corner that gate takes 70 ps to 85 ps into a macro pin and its wire, and its enable setup is
+latency. The tap is chosen from timed arrivals, not from an estimate of the gate's delay: with the gate placed beside
+its pin, the layout connects it in turn to the tree nets whose estimated arrival comes nearest the mean, times the
+macro's clock pin at the slow corner for each, and keeps the tap whose arrival is nearest the mean. Each macro's
+clock pin must arrive within 10 ps of the mean register arrival at the slow corner on the routed layout, while the
+port registers stay within 30 ps of it. At the slow corner that gate takes 70 ps to 85 ps into a macro pin and its wire, and its enable setup is
 10 ps to 20 ps longer than the macro's own, so the enable's path loses up to about 105 ps of the 185 ps least enable
 slack of release 1.0. The paths from the target banks into the lanes and the register file's read ports keep their
 clock arrivals.
@@ -609,3 +613,84 @@ with 4 mW in each ``fakeram_256x128`` and 2 mW in each other macro.
 
 SLVT cells may be at most 25% of the cells. Synthesis maps to LVT and RVT, and timing repair may use SLVT under
 that cap.
+
+Spare cells
+~~~~~~~~~~~
+
+The block carries spare cells for fixes made in the metal layers after tape-out. They are placed in groups, each
+with the cells that such fixes use, all RVT, the flavor of most of the design's cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - Count
+   * - Two-input NAND, NOR, AND and OR
+     - ``NAND2x1``, ``NOR2x1``, ``AND2x2``, ``OR2x2``
+     - one each
+   * - Inverters and buffers, two strengths each
+     - ``INVx2``, ``INVx4``, ``BUFx2``, ``BUFx4``
+     - one each
+   * - 2:1 multiplexer
+     - ``AO22x1``, which with a spare inverter on its select makes the multiplexer, because the kit has no
+       multiplexer cell
+     - one
+   * - Exclusive OR, AND-OR-invert, OR-AND-invert
+     - ``XOR2x1``, ``AOI21x1``, ``OAI21x1``
+     - one each
+   * - Flops, the scan flop that the design uses
+     - ``SDFHx1``
+     - two
+   * - Tie cells that hold the inputs, one low and one high
+     - ``TIELOx1``, ``TIEHIx1``
+     - one each
+
+A group fills about 4.4 um of two adjacent rows (2.0 um2 of cells). Every input of a spare, the flops' clock, data,
+scan-in and scan-enable included, is tied by one of its group's two tie cells, each loading 16 pins: the first row's
+inputs low and the second row's high, so that a fix finds both constants in the group. Every output is left open.
+Each cell is named ``spare_<group>_<kind>`` (for instance ``spare_g017_nand2``, ``spare_g017_tie_lo``), and its tie
+nets ``spare_<group>_lo`` and ``spare_<group>_hi``, so that a script finds them by name. The spares are marked
+do-not-touch, so that timing repair neither sizes nor removes them. The spares' leakage is in the power figure; it
+is a few microwatts.
+
+The spare flops are not on the scan chains. With its clock tied, a spare flop is no clock sink: it loads no clock
+tree and draws no clock power, and shifting through it would need a clock that a spare must not have. A fix that
+takes a spare flop connects its clock to a leaf net of the same gated or ungated clock as the registers that the fix
+joins, never to the nearest leaf of another gate, and its data pin to the fix's logic, and is timed for hold at the
+fast corner like any change. Its scan enable stays tied, so the used flop is not scanned and the chain lengths stay
+as they are; the fix lists its used spares, and the spare check is given that list. A metal-only fix flow (keeping
+the base layers and checking that only metal changed) is not part of this release. The scan shift check and the
+equivalence proof read the spare flops by what they are, flops with a tied clock, not by their names.
+
+The groups are placed by script after global placement and before detailed placement, on a 25 um grid over the
+standard-cell area, so that every standard cell of the design has a whole group within about 20 um, measured straight from the cell's
+centre to the group's outline (a grid point is at most 17.7 um from any point of its square; a fix's wires, routed
+across and along, may be up to 1.4 times that). Where the placed cells are dense, which is where the lanes, the
+solver, the vote, the scheduler and the fetch unit sit, a window of 25 um by 25 um around a grid point whose cell
+area exceeds 55% of its free sites gets a second group, 12.5 um from the first. Global placement spreads cells to
+a target density of 62%, so the windows of the dense units lie between 55% and 62% and the rest below; the count of
+dense windows depends on the placement, which repeats exactly at a fixed thread count. No group sits on a macro or its
+halo, in the register-file fence or in the north-east keep-out: a grid point that falls there has no group, and the
+script then adds a group at the nearest free rows wherever a cell would still be farther than 19 um from one, which
+leaves 1 um for the moves of detailed placement. The groups are fixed in place before detailed placement, so that no
+later stage moves them. The expected count is about 75 groups, about 1,200 cells (150 of them tie cells) and
+150 um2, 0.4% of the core, which leaves the utilization near 56%. The routed layout's listing of each group's cells
+and place is a hand-off file (``make spare-list``), and a project check (``make spare-check``) proves that every
+spare input is tied, every output open, every group whole and in place, and that no functional cell is farther than
+20 um from a group.
+
+Decoupling and fill
+~~~~~~~~~~~~~~~~~~~
+
+After routing, the free sites are filled with the kit's decoupling cells (``DECAPx10`` down to ``DECAPx1``) wherever
+one fits, widest first, and with filler cells in gaps of fewer than four sites. The fill command takes each gap's
+threshold flavor from the cell to its left, and the clock buffers and macro gates are LVT and many lane gates SLVT,
+so the decoupling cells are listed in all three flavors; otherwise the rows beside them would get filler only. The
+rows beside the clock gates, the clock tree's last stages, the macro gates and the lanes are thus filled with
+decoupling cells as the rest are. The kit's Liberty has no view of the decoupling cells, so it gives them neither
+capacitance nor leakage, and sign-off's power figure counts no leakage for them. Their leakage and capacitance are
+estimated apart from the kit's transistor netlists and models (``make decap-spice``), and the estimate is reported
+with the layout's figures; it is not part of the power goal. Timing repair on the routed layout removes them with the fillers and fills again after its changes. No
+sign-off check reads dynamic voltage drop, so no figure is claimed for what the decoupling cells gain; the static
+drop is measured as before.
