@@ -18,6 +18,10 @@ RTL_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$
 
 .PHONY: synth floorplan scan place clock route early check-floorplan test-check-floorplan equivalence FORCE
 
+include mk/timing.mk
+include mk/decap.mk
+include mk/spares.mk
+
 # Record a stage's inputs by content, so that a stage reruns only when one of them changes
 define stamp
 	@mkdir -p $(@D)
@@ -55,12 +59,13 @@ $(BUILD)/floorplan.inputs: $(BUILD)/synth.v flow/floorplan.tcl flow/power_grid.t
 $(BUILD)/scan.inputs: $(BUILD)/floorplan.odb flow/scan.tcl $(FLOW_COMMON) $(FUNC_SDC) tools/tools.mk FORCE
 	$(stamp)
 
-$(BUILD)/place.inputs: $(BUILD)/scan.odb flow/place.tcl $(FLOW_COMMON) $(FUNC_SDC) tools/tools.mk FORCE
+$(BUILD)/place.inputs: $(BUILD)/scan.odb flow/place.tcl flow/spares.tcl $(FLOW_COMMON) $(FUNC_SDC) tools/tools.mk FORCE
 	$(stamp)
 
 # build the clock trees, route, repair and finish
 clock: $(BUILD)/clock.def
 route: $(BUILD)/route.def
+retap: $(BUILD)/retap.def
 eco: $(BUILD)/eco.def
 final: $(BUILD)/final.gds $(BUILD)/reports/final.png
 
@@ -70,8 +75,17 @@ $(BUILD)/clock.inputs: $(BUILD)/place.odb flow/clock.tcl $(FLOW_COMMON) $(FUNC_S
 $(BUILD)/route.inputs: $(BUILD)/clock.odb flow/route.tcl $(FLOW_COMMON) $(FUNC_SDC) tools/tools.mk FORCE
 	$(stamp)
 
-$(BUILD)/eco.inputs: $(BUILD)/route.odb flow/eco.tcl $(FLOW_COMMON) $(FUNC_SDC) tools/tools.mk FORCE
+$(BUILD)/retap.inputs: $(BUILD)/route.odb $(BUILD)/route.spef flow/retap.tcl $(FLOW_COMMON) $(FUNC_SDC) tools/tools.mk FORCE
 	$(stamp)
+
+$(BUILD)/eco.inputs: $(BUILD)/retap.odb $(BUILD)/retap.spef flow/eco.tcl $(FLOW_COMMON) $(FUNC_SDC) tools/tools.mk FORCE
+	$(stamp)
+
+# extract a routed layout as sign-off does, with OpenROAD, whose extractor sign-off runs
+$(BUILD)/%.spef: $(BUILD)/%.def flow/extract.tcl flow/settings.tcl
+	@mkdir -p $(BUILD)/logs
+	THREADS=$(THREADS) DEF=$< SPEF=$@ openroad -exit flow/extract.tcl > $(BUILD)/logs/extract_$*.log 2>&1 \
+	  || { tail -20 $(BUILD)/logs/extract_$*.log; exit 1; }
 
 $(BUILD)/final.inputs: $(BUILD)/eco.odb flow/finish.tcl $(FLOW_COMMON) tools/tools.mk FORCE
 	$(stamp)
@@ -118,7 +132,7 @@ LIBERTY_VIEWS := $(VIEWS)/schorl_ofe_ss.lib $(VIEWS)/schorl_ofe_ff.lib
 RELEASED_VIEWS := $(VIEWS)/schorl_ofe.lef $(LIBERTY_VIEWS)
 .PHONY: views release-views check-views test-check-views
 
-views: $(ABSTRACT_VIEWS) $(LIBERTY_VIEWS) $(VIEWS)/schorl_ofe.gds
+views: $(ABSTRACT_VIEWS) $(LIBERTY_VIEWS) $(VIEWS)/schorl_ofe.gds $(SPARE_LIST)
 	@ls -l $(VIEWS)
 
 $(ABSTRACT_VIEWS) &: $(BUILD)/final.odb flow/views.tcl $(FLOW_COMMON) constraints/func.sdc constraints/shift.sdc
@@ -140,7 +154,7 @@ $(VIEWS)/schorl_ofe.gds: $(BUILD)/final.gds
 	cp $< $@
 
 # copy the released views into the repository
-release-views: $(RELEASED_VIEWS)
+release-views: $(RELEASED_VIEWS) $(SPARE_LIST)
 	@mkdir -p views
 	cp $^ views/
 
@@ -163,7 +177,7 @@ SIGNOFF_JOBS ?= 4
 check-final: $(BUILD)/final.def
 	$(PYTHON) scripts/check_floorplan.py --def $< --settings flow/settings.tcl --final
 
-clock-report: $(BUILD)/final.def
+clock-report: $(BUILD)/final.def $(BUILD)/final.spef
 	THREADS=$(THREADS) BUILD_DIR=$(BUILD) SDC=$(FUNC_SDC) $(PNR_RUN) scripts/clock_report.tcl 2>&1 | tee $(BUILD)/logs/clock_report.log
 
 signoff: final views
@@ -176,6 +190,9 @@ signoff: final views
 	$(MAKE) --no-print-directory window-check || status=1; \
 	$(MAKE) --no-print-directory check-views || status=1; \
 	$(MAKE) --no-print-directory port-macro || status=1; \
+	$(MAKE) --no-print-directory spare-check || status=1; \
+	$(MAKE) --no-print-directory cell-census || status=1; \
+	$(MAKE) --no-print-directory timing-compare SIGNOFF_TIMING=$(SIGNOFF_OUT)/timing || status=1; \
 	exit $$status
 
 # split the sign-off power by group, macro, unit and clock gate
@@ -252,7 +269,8 @@ equivalence: $(BUILD)/place.def
 
 # continuous integration: every step runs, and the last line counts them
 CI_STEPS := model reset-sim test-reset-sim window-check test-window-check test-tile-time released-views function \
-  place check-floorplan test-check-floorplan scan-sim test-scan-sim port-macro test-port-macro equivalence early
+  place check-floorplan test-check-floorplan scan-sim test-scan-sim port-macro test-port-macro spare-check \
+  test-spare-check equivalence early
 CI_OUT := build/ci
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
@@ -302,6 +320,12 @@ ci-port-macro: $(BUILD)/place.def
 
 ci-test-port-macro: $(BUILD)/place.def
 	$(MAKE) --no-print-directory test-port-macro PORT_MACRO_NETLIST=$(BUILD)/place.v
+
+ci-spare-check: $(BUILD)/place.def
+	$(MAKE) --no-print-directory spare-check SPARE_DEF=$(BUILD)/place.def SPARE_NETLIST=$(BUILD)/place.v
+
+ci-test-spare-check: $(BUILD)/place.def
+	$(MAKE) --no-print-directory test-spare-check SPARE_DEF=$(BUILD)/place.def SPARE_NETLIST=$(BUILD)/place.v
 
 ci-equivalence: equivalence
 

@@ -40,66 +40,74 @@ clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -sink_clu
   -max_skew $cts_max_skew -apply_ndr none
 
 # hang the macro gates on the register tree
-# A fakeram clock pin loads its wire heavily, so each gate is moved beside its pin, sized up, and fed from the
-# ungated tree net whose arrival plus the way to the macro comes nearest the mean register latency
-proc tree_nets {source} {
-  set nets {}
-  set stack [list $source]
-  while {[llength $stack]} {
-    set net [lindex $stack end]
-    set stack [lrange $stack 0 end-1]
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} continue
-      set inst [$iterm getInst]
-      if {[regexp {^(BUF|CKBUF|HB)} [[$inst getMaster] getName]]} {
-        set next [[$inst findITerm Y] getNet]
-        lappend nets $next
-        lappend stack $next
-      }
-    }
-  }
-  return $nets
-}
-
-# Return the mean rising arrival at a pin at the slow corner, in ps
-proc rise_arrival {pin} {
-  with_output_to_variable text [list report_arrival -scene slow -digits 3 $pin]
-  if {![regexp {\^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} { error "no arrival at [get_full_name $pin]" }
-  expr {($early + $late) / 2}
-}
-
+# A fakeram clock pin loads its wire heavily, so each gate is moved beside its pin and sized up. Its tap is then
+# chosen by timing among the leaf nets of the register tree: the gate is timed on the leaf that an estimate of its
+# delay suggests, the leaves are ranked again with the delay so timed, the macro's clock pin is timed at the slow
+# corner on each of the nearest few, and the one nearest the mean register latency is kept
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 estimate_parasitics -placement
 set target [mean_clock_arrival clk slow]
 set gate_master [[ord::get_db] findMaster $macro_clock_gate]
+set tap_report [open $build_dir/reports/macro_taps.txt w]
+puts $tap_report "macro pin gate tap predicted_ps timed_ps mean_ps"
 foreach item $macro_gates {
   lassign $item iterm gate root
   lassign [$iterm getAvgXY] found pin_x pin_y
   set macro [$iterm getInst]
-  set best ""
-  set best_error 1e12
-  foreach net [tree_nets $root] {
-    set driver [$net getFirstOutput]
-    lassign [$driver getAvgXY] found x y
-    set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
-    set driver_pin [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
-    set estimate [expr {[rise_arrival $driver_pin] + $macro_gate_delay + $clock_wire_delay * $distance}]
-    if {abs($estimate - $target) < $best_error} {
-      set best $net
-      set best_error [expr {abs($estimate - $target)}]
-      set best_estimate $estimate
-    }
-  }
-  if {$best eq ""} { error "no tree net of [$root getName] for [$macro getName]" }
+  set macro_pin [get_pins [$macro getName]/[[$iterm getMTerm] getName]]
   $gate swapMaster $gate_master
   set side [expr {[lsearch -exact {MY R180} [$macro getOrient]] >= 0 ? 1 : -1}]
   $gate setLocation [expr {round($pin_x + $side * 3.0 * $dbu)}] [expr {round($pin_y)}]
   $gate setPlacementStatus PLACED
+
+  # rank the taps by the estimate, and time the gate on the first
+  set taps {}
+  foreach net [tree_leaves $root] {
+    set driver [$net getFirstOutput]
+    lassign [$driver getAvgXY] found x y
+    set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
+    set driver_pin [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+    lappend taps [list $net [rise_arrival $driver_pin] $distance]
+  }
+  if {![llength $taps]} { error "no tree net of [$root getName] for [$macro getName]" }
+  set ranked [lsort -real -index 0 [lmap tap $taps {
+    lassign $tap net arrival distance
+    list [expr {abs($arrival + $macro_gate_delay + $clock_wire_delay * $distance - $target)}] {*}$tap
+  }]]
+  lassign [lindex $ranked 0] error first first_arrival first_distance
+  [$gate findITerm CLK] connect $first
+  estimate_parasitics -placement
+  set through [expr {[rise_arrival $macro_pin] - $first_arrival}]
+  [$gate findITerm CLK] disconnect
+
+  # rank again by the timed delay through the gate, and time the nearest few
+  set ranked [lsort -real -index 0 [lmap tap $taps {
+    lassign $tap net arrival distance
+    list [expr {abs($arrival + $through + $clock_wire_delay * ($distance - $first_distance) - $target)}] {*}$tap
+  }]]
+  set best ""
+  set best_error 1e12
+  foreach candidate [lrange $ranked 0 [expr {$macro_tap_candidates - 1}]] {
+    lassign $candidate error net arrival distance
+    [$gate findITerm CLK] connect $net
+    estimate_parasitics -placement
+    set timed [rise_arrival $macro_pin]
+    [$gate findITerm CLK] disconnect
+    if {abs($timed - $target) < $best_error} {
+      set best $net
+      set best_error [expr {abs($timed - $target)}]
+      set best_estimate [expr {$arrival + $through + $clock_wire_delay * ($distance - $first_distance)}]
+      set best_timed $timed
+    }
+  }
   [$gate findITerm CLK] connect $best
-  puts [format "%s/%s through %s from %s, estimated %.1f ps against a mean of %.1f ps" [$macro getName] \
-    [[$iterm getMTerm] getName] [$gate getName] [$best getName] $best_estimate $target]
+  puts $tap_report [format "%s %s %s %s %.1f %.1f %.1f" [$macro getName] [[$iterm getMTerm] getName] [$gate getName] \
+    [$best getName] $best_estimate $best_timed $target]
+  puts [format "%s/%s through %s from %s, predicted %.1f ps, timed %.1f ps against a mean of %.1f ps" [$macro getName] \
+    [[$iterm getMTerm] getName] [$gate getName] [$best getName] $best_estimate $best_timed $target]
 }
+close $tap_report
 global_connect
 detailed_placement
 

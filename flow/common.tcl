@@ -65,6 +65,19 @@ proc set_flow_margins {} {
   set_clock_uncertainty -hold $macro_hold_margin $pins
 }
 
+# Extract the routed wires with the router's own extractor and the platform's rules
+proc extract_routed {} {
+  global platform_dir
+  extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+}
+
+# Fill the free sites: decoupling cells wherever one fits, widest first, and filler cells in the rest
+# The fill command fills every gap at once and refuses a list that leaves a gap, so both kinds go in one list
+proc fill_rows {} {
+  global decap_cells fill_cells
+  filler_placement [concat $decap_cells $fill_cells]
+}
+
 # Return the worst slack of one corner in ps
 proc corner_slack {corner side} {
   foreach scene [sta::scenes] {
@@ -79,4 +92,44 @@ proc corner_tns {corner side} {
     if {[$scene name] eq $corner} { return [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]] }
   }
   error "no corner $corner"
+}
+
+# Return the output nets of the buffers below a clock net, the ungated taps of its tree
+proc tree_nets {source} {
+  set nets {}
+  set stack [list $source]
+  while {[llength $stack]} {
+    set net [lindex $stack end]
+    set stack [lrange $stack 0 end-1]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {[regexp {^(BUF|CKBUF|HB)} [[$inst getMaster] getName]]} {
+        set next [[$inst findITerm Y] getNet]
+        lappend nets $next
+        lappend stack $next
+      }
+    }
+  }
+  return $nets
+}
+
+# Return the leaf nets of a tree, those that drive no buffer
+# A macro gate hangs on a leaf like a group of registers: a branch on a trunk net would move every register below it
+proc tree_leaves {source} {
+  lmap net [tree_nets $source] {
+    set trunk 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal] && [regexp {^(BUF|CKBUF|HB)} [[[$iterm getInst] getMaster] getName]]} { set trunk 1; break }
+    }
+    if {$trunk} continue
+    set net
+  }
+}
+
+# Return the mean rising arrival at a pin at the slow corner, in ps
+proc rise_arrival {pin} {
+  with_output_to_variable text [list report_arrival -scene slow -digits 3 $pin]
+  if {![regexp {\^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} { error "no arrival at [get_full_name $pin]" }
+  expr {($early + $late) / 2}
 }

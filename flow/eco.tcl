@@ -4,7 +4,7 @@ source [file join [file dirname [info script]] common.tcl]
 
 # read design
 read_platform $repair_vt_flavors $timing_corners
-read_db $build_dir/route.odb
+read_db $build_dir/retap.odb
 set ::clock_tree_built 1
 setup_timing $::env(SDC)
 set_flow_margins
@@ -13,20 +13,9 @@ set block [ord::get_db_block]
 set reports $build_dir/reports
 
 # read parasitics
-# Sign-off's own extraction is used where a run has left it, else the platform's rules
-set spef_dir [expr {[info exists ::env(ECO_SPEF_DIR)] ? $::env(ECO_SPEF_DIR) : ""}]
-proc read_parasitics {spef_dir} {
-  global platform_dir
-  if {$spef_dir ne "" && [file exists $spef_dir/slow.spef] && [file exists $spef_dir/fast.spef]} {
-    read_spef -corner slow $spef_dir/slow.spef
-    read_spef -corner fast $spef_dir/fast.spef
-    puts "parasitics from $spef_dir"
-  } else {
-    extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
-    puts "parasitics from the platform's extraction rules"
-  }
-}
-read_parasitics $spef_dir
+# The routed layout is extracted by OpenROAD as sign-off extracts it (flow/extract.tcl), so that repair sees the
+# slacks that sign-off will read
+read_spef $build_dir/retap.spef
 set before [list [corner_slack slow max] [corner_tns slow max] [corner_slack fast min] [corner_slack slow min]]
 puts [format "before the ECO: setup WNS %.1f ps, TNS %.1f ps at slow, hold WNS %.1f ps at fast, %.1f ps at slow" {*}$before]
 
@@ -56,11 +45,11 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_design
 repair_timing -setup -setup_margin $eco_setup_margin
 
-# hold the macro inputs with more margin
-# Each macro clock now passes its gate, and sign-off read the hold at a target bank's data pins 11 ps tighter at the
-# fast corner than the flow's extraction did
-set_clock_uncertainty -hold $eco_macro_hold_margin [get_pins {*u_macro/clk *u_macro/wclk *u_macro/rclk}]
-repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
+# repair hold to the release's floor and a guard band
+# The constraints' own uncertainty stays. The macros' inputs also get a guard for their 50 ps hold check, which the
+# constraints' 10% macro derate does not reach, since the macros have no slow or fast view
+set_clock_uncertainty -hold [expr {$eco_hold_uncertainty + $eco_macro_hold_guard}] [get_pins {*u_macro/clk *u_macro/wclk *u_macro/rclk}]
+repair_timing -hold -hold_margin [expr {$eco_hold_floor + $eco_hold_guard}] -max_buffer_percent $hold_buffer_percent
 detailed_placement
 
 # drop the wires of every net that was touched
@@ -97,13 +86,14 @@ global_route -end_incremental
 detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $droute_iterations -verbose 1
 
 # fill every row
-filler_placement $fill_cells
+fill_rows
 global_connect
 check_placement
 save_stage eco
 
-# report timing at both corners
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+# report timing at both corners, on the router's own extraction
+# The project's routed timing report (make timing-report) reads the final layout as sign-off does
+extract_routed
 report_checks -path_delay max -corner slow -group_path_count 20 -fields {slew cap fanout} -digits 1 > $reports/eco_setup.rpt
 report_checks -path_delay min -corner fast -group_path_count 20 -digits 1 > $reports/eco_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_electrical.rpt

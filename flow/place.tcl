@@ -42,6 +42,11 @@ buffer_ports
 estimate_parasitics -placement
 repair_design
 repair_timing -setup
+
+# place the spare groups
+# They are fixed before detailed placement, which moves the placed cells out of their rows
+source [file join [file dirname [info script]] spares.tcl]
+place_spares
 save_stage place
 
 # find unconstrained endpoints

@@ -52,7 +52,7 @@ repair_routed_timing -rounds $routed_repair_rounds -hold_margin $route_hold_marg
   -extract_args "-ext_model_file $platform_dir/rcx_patterns.rules"
 
 # fill every row
-filler_placement $fill_cells
+fill_rows
 global_connect
 check_placement
 set remaining [finish_route]
@@ -60,7 +60,7 @@ if {$remaining > 0} { error "$remaining markers after fill" }
 save_stage route
 
 # report timing at both corners
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+extract_routed
 report_clock_skew > $reports/route_skew.rpt
 report_checks -path_delay max -corner slow -group_path_count 20 -fields {slew cap fanout} -digits 1 > $reports/route_setup.rpt
 report_checks -path_delay min -corner fast -group_path_count 20 -digits 1 > $reports/route_hold.rpt

@@ -56,6 +56,11 @@ set m5_offset_step 0.01
 set m6_m7_cut_pitch {0.34 0.08}
 set m8_m9_cut_pitch 0.114
 
+# extraction
+# Cut resistances in ohms for the extraction of the routed layout, the platform's via estimates, which its
+# technology LEF leaves out
+set cut_resistance {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3}
+
 # routing
 set signal_layers {M2 M7}
 set clock_layers {M4 M7}
@@ -76,6 +81,22 @@ set final_utilization 0.70
 set unit_report_slack 100
 set route_adjustment 0.3
 
+# spare cells
+# Two rows of cells a group, each row led by its tie cell: the first row's inputs are tied low, the second's high,
+# so that a fix finds both constants in the group
+set spare_pitch 25.0
+set spare_dense_share 0.55
+set spare_reach 19.0
+set spare_search 40
+set spare_tie_cells {TIELOx1_ASAP7_75t_R TIEHIx1_ASAP7_75t_R}
+set spare_rows {
+  {{nand2 NAND2x1_ASAP7_75t_R} {nor2 NOR2x1_ASAP7_75t_R} {and2 AND2x2_ASAP7_75t_R} {or2 OR2x2_ASAP7_75t_R}
+   {inv_x2 INVx2_ASAP7_75t_R} {inv_x4 INVx4_ASAP7_75t_R} {buf_x2 BUFx2_ASAP7_75t_R} {buf_x4 BUFx4_ASAP7_75t_R}
+   {ao22 AO22x1_ASAP7_75t_R}}
+  {{xor2 XOR2x1_ASAP7_75t_R} {aoi21 AOI21x1_ASAP7_75t_R} {oai21 OAI21x1_ASAP7_75t_R} {flop_a SDFHx1_ASAP7_75t_R}
+   {flop_b SDFHx1_ASAP7_75t_R}}
+}
+
 # timing corners for repair
 set timing_corners {slow SS fast FF}
 
@@ -93,8 +114,12 @@ set macro_hold_margin 10
 set hold_buffer_percent 20
 set macro_clock_gate ICGx4_ASAP7_75t_L
 set macro_gate_delay 40
+set macro_tap_candidates 6
+set macro_retap_tolerance 6
+set macro_retap_gain 2
 set clock_wire_delay 0.3
 set port_register_window 30
+set macro_clock_window 10
 
 # routing
 set route_congestion_iterations 100
@@ -103,9 +128,17 @@ set route_hold_margin 5
 set droute_iterations 64
 set droute_retries 3
 set routed_repair_rounds 2
+# The fill command takes each gap's flavor from the cell on its left, so every flavor is listed
+set decap_cells [concat {*}[lmap flavor {L R SL} {
+  lmap size {10 6 4 2 1} { format DECAPx%s_ASAP7_75t_%s $size $flavor } }]]
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
 # ECO
+# Hold is repaired to release 1.1's floor of +11.5 ps over the constraints' uncertainty, plus a guard band of 1 ps,
+# the largest hold difference between the flow's and sign-off's analyses of one layout (0.79 ps, run r17). The
+# macros' inputs add 10% of their 50 ps hold check to the constraints' 8 ps of hold uncertainty.
 set eco_setup_margin 0
-set eco_hold_margin 10
-set eco_macro_hold_margin 20
+set eco_hold_floor 11.5
+set eco_hold_guard 1.0
+set eco_hold_uncertainty 8.0
+set eco_macro_hold_guard 5.0

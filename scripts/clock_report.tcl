@@ -7,7 +7,8 @@ read_platform $repair_vt_flavors $timing_corners
 read_db $build_dir/final.odb
 set ::clock_tree_built 1
 setup_timing $::env(SDC)
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+# the routed layout as sign-off extracts it (flow/extract.tcl)
+read_spef $build_dir/final.spef
 puts "clock report on $build_dir/final.odb"
 
 # Return the rising arrival at a clock pin, midway between early and late, for one clock and corner
@@ -22,7 +23,10 @@ proc pin_arrival {pin clock corner} {
 set limit_ps $port_register_window
 set failed 0
 set means {}
+set macro_window_ps $macro_clock_window
 set handle [open $build_dir/reports/clock_report.txt w]
+set macro_handle [open $build_dir/reports/clock_report_macros.txt w]
+puts $macro_handle "clock corner pin arrival_ps mean_ps offset_ps"
 puts $handle "clock corner pins mean_ps min_ps max_ps skew_ps port_pins port_spread_ps macro_min_ps macro_max_ps"
 foreach clock {clk cfg_clk} {
   set port_cells {}
@@ -38,9 +42,10 @@ foreach clock {clk cfg_clk} {
     set all {}
     set ports {}
     set macros {}
+    set macro_pins {}
     foreach pin [get_pins {*u_macro/clk *u_macro/wclk *u_macro/rclk}] {
       set time [pin_arrival $pin $clock $corner]
-      if {$time ne ""} { lappend macros $time }
+      if {$time ne ""} { lappend macros $time; lappend macro_pins [list [get_full_name $pin] $time] }
     }
     foreach pin [all_registers -clock $clock -clock_pins] {
       set time [pin_arrival $pin $clock $corner]
@@ -65,9 +70,20 @@ foreach clock {clk cfg_clk} {
       puts "FAIL: $clock port registers lie up to [format %.1f $spread] ps from the mean at $corner, over $limit_ps ps"
       incr failed
     }
+    # each macro's clock pin against the mean, held within its own window at the slow corner
+    foreach item $macro_pins {
+      lassign $item name time
+      set offset [expr {$time - $mean}]
+      puts $macro_handle [format "%s %s %s %.1f %.1f %+.1f" $clock $corner $name $time $mean $offset]
+      if {$corner eq "slow" && abs($offset) > $macro_window_ps} {
+        puts [format "FAIL: %s arrives %+.1f ps from the mean of %s at %s, over %s ps" $name $offset $clock $corner $macro_window_ps]
+        incr failed
+      }
+    }
   }
 }
 close $handle
+close $macro_handle
 
 # compare the two trees
 # The two clocks are edge-aligned at the pins, so their mean insertion delays must agree within the same window
@@ -83,4 +99,4 @@ if {$failed} {
   puts "clock report: $failed checks failed"
   exit 1
 }
-puts "clock report: port registers within $limit_ps ps of the mean at every corner"
+puts "clock report: port registers within $limit_ps ps of the mean at every corner, macro clock pins within $macro_window_ps ps at slow"

@@ -45,7 +45,7 @@ class Netlist:
         self.cells[name] = cell
         self.pins[name] = pins
         for pin, net in pins.items():
-            if pin in ("Y", "QN", "Q", "GCLK"):
+            if pin in ("Y", "QN", "Q", "GCLK", "H", "L"):
                 self.driver[net] = (name, pin)
             else:
                 self.loads[net].append((name, pin))
@@ -83,6 +83,12 @@ def next_stage(netlist, net):
             elif is_buffer(cell) and pin == "A":
                 pending.append((netlist.pins[name]["Y"], inversions + is_inverter(cell)))
     return found
+
+
+def tied_clock(netlist, flop):
+    """Tell whether a tie cell holds a flop's clock pin."""
+    driver = netlist.driver.get(netlist.pins[flop].get("CLK"))
+    return driver is not None and netlist.cells[driver[0]].startswith("TIE")
 
 
 def clock_port(netlist, flop):
@@ -227,7 +233,12 @@ def main():
         report_text = "-" if planned_length is None else str(planned_length)
         print(f"{chain:>5} {planned_clock:>8} {length_text!s:>7} {report_text:>7} {inverted_text:>9}  "
               f"{'FAIL ' + error if error else 'ok'}", flush=True)
-    loose = scan_flops - chained
+    # A scan flop whose clock pin a tie cell holds is no register of the design (a spare): it has no clock to shift
+    # with and stays off the chains. Every other scan flop must be on a chain.
+    tied = {flop for flop in scan_flops - chained if tied_clock(netlist, flop)}
+    loose = scan_flops - chained - tied
+    if tied:
+        print(f"  {len(tied)} scan flops with a tied clock stay off the chains")
     if loose:
         print(f"FAIL: {len(loose)} scan flops on no chain, such as {sorted(loose)[0]}")
 

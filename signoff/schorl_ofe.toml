@@ -72,6 +72,10 @@ built = "build/flow/views/schorl_ofe_ss.lib"
 committed = "views/schorl_ofe_ff.lib"
 built = "build/flow/views/schorl_ofe_ff.lib"
 
+[[rebuilt]]
+committed = "views/schorl_ofe_spares.txt"
+built = "build/flow/views/schorl_ofe_spares.txt"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]

@@ -35,6 +35,21 @@ def connect_scan_input(text, flop, net):
     return text[:start] + statement + text[end:]
 
 
+def connect_clock(text, flop, net):
+    """Return the netlist text with the CLK pin of one flop moved to another net."""
+    match = re.search(rf"^\s*SDFH\w+\s+{re.escape(flop)}\s*\(", text, re.M)
+    if not match:
+        raise SystemExit(f"no scan flop {flop} in the netlist")
+    start = match.start()
+    end = text.index(";", start)
+    if net.startswith("\\"):
+        net += " "
+    statement, count = re.subn(r"\.CLK\([^()]*\)", lambda _: f".CLK({net})", text[start:end])
+    if count != 1:
+        raise SystemExit(f"no single CLK pin on {flop}")
+    return text[:start] + statement + text[end:]
+
+
 def run(args, folder, netlist, chain, title, patterns):
     print(f"case: {title}", flush=True)
     command = [sys.executable, SCRIPT, netlist, "--chains", args.chains, "--work", os.path.join(folder, "work")]
@@ -97,6 +112,34 @@ def main():
     results.append(run(args, folder, broken, chain, f"scan inputs of {first} and {second} swapped",
                        [rf"^\s+{chain}\s+clk\s+-.*FAIL {len(flops) - 1} flops where the report has {len(flops)}",
                         rf"^chain {chain}: FAIL, first defined bit after {len(flops) - 1} edges"]))
+
+    # clock a flop that a tie cell held, such as a spare, from a real clock net: it is then a register on no chain
+    tied = sorted(flop for flop, cell in netlist.cells.items() if scan.is_scan_flop(cell) and scan.tied_clock(netlist, flop))
+    folder = os.path.join(args.work, "untied")
+    os.makedirs(folder)
+    if not tied:
+        print("case: a tied-clock flop clocked\n  wrong: the netlist has no scan flop with a tied clock to break")
+        results.append(False)
+    else:
+        spare = tied[0]
+        broken = os.path.join(folder, "netlist.v")
+        open(broken, "w").write(connect_clock(text, spare, netlist.pins[first]["CLK"]))
+        print(f"case: clock of {spare} moved from its tie cell to the clock of {first}", flush=True)
+        command = [sys.executable, SCRIPT, broken, "--chains", args.chains, "--work", os.path.join(folder, "work")]
+        if args.simulator:
+            command += ["--simulator", args.simulator]
+        result = subprocess.run(command, capture_output=True, text=True)
+        output = result.stdout + result.stderr
+        with open(os.path.join(folder, "run.log"), "w") as log:
+            log.write(output)
+        pattern = rf"^FAIL: 1 scan flops on no chain, such as {re.escape(spare)}$"
+        if result.returncode == 0 or not re.search(pattern, output, re.M):
+            print(output)
+            print(f"  wrong: exit {result.returncode}, no line matching {pattern}")
+            results.append(False)
+        else:
+            print(f"  caught: exit {result.returncode}, {spare} is on no chain", flush=True)
+            results.append(True)
 
     print(f"{sum(results)} of {len(results)} broken chains caught", flush=True)
     print(f"{sum(results)} passed, {len(results) - sum(results)} failed")

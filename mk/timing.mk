@@ -1,0 +1,29 @@
+# Routed timing by mode and corner, and its comparison with sign-off
+
+TIMING_MODES := func shift
+TIMING_CORNERS := SS TT FF
+TIMING_DIR := $(BUILD)/reports/timing
+TIMING_REPORTS := $(foreach mode,$(TIMING_MODES),$(foreach corner,$(TIMING_CORNERS),$(TIMING_DIR)/$(mode)_$(corner).tsv))
+TIMING_JOBS ?= 2
+SIGNOFF_TIMING ?= $(SIGNOFF_OUT)/timing
+
+.PHONY: timing-report timing-compare
+
+# time each mode and corner in a session of its own, at most TIMING_JOBS at once
+timing-report:
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -j $(TIMING_JOBS) $(TIMING_REPORTS)
+
+timing_mode = $(firstword $(subst _, ,$*))
+timing_corner = $(lastword $(subst _, ,$*))
+
+$(TIMING_DIR)/%.tsv: $(BUILD)/final.odb $(BUILD)/final.spef flow/timing_report.tcl $(FLOW_COMMON) constraints/func.sdc constraints/shift.sdc
+	@mkdir -p $(@D) $(BUILD)/logs
+	@echo "timing of $(timing_mode) mode at $(timing_corner)"
+	@THREADS=$(THREADS) BUILD_DIR=$(BUILD) MODE=$(timing_mode) KIT_CORNER=$(timing_corner) SDC=constraints/$(timing_mode).sdc \
+	  OUT=$@ $(PNR_RUN) flow/timing_report.tcl > $(BUILD)/logs/timing_$*.log 2>&1 || { tail -20 $(BUILD)/logs/timing_$*.log; exit 1; }
+	@grep -E "^(worst|bank|line)" $(BUILD)/logs/timing_$*.log | sed 's/^/$*: /'
+
+# compare the six reports with a sign-off run's timing
+timing-compare: timing-report
+	$(PYTHON) scripts/timing_compare.py --flow $(TIMING_DIR) --signoff $(SIGNOFF_TIMING) \
+	  --output $(BUILD)/reports/timing_compare.rst
