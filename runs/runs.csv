@@ -20,3 +20,4 @@ r13,final,22.3,0.0,9.1,0,0,12037.0,80551,25.8,9.1,92.7,f469e63
 r14,power,,,,,,,,,,92.7,f469e63
 r15,final,18.3,0.0,10.7,0,0,11839.0,78175,27.9,11.5,69.5,e16f99d
 r16,final,18.3,0.0,10.7,0,0,11839.0,78175,27.9,11.5,69.5,3bf82cc
+r17,final,27.8,0.0,11.5,0,0,11839.0,78175,27.9,11.5,69.5,3bf82cc
