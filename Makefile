@@ -224,8 +224,8 @@ early: $(BUILD)/place.def
 check-floorplan: $(BUILD)/place.def
 	$(PYTHON) scripts/check_floorplan.py --def $< --settings flow/settings.tcl
 
-test-check-floorplan:
-	$(PYTHON) tests/check_floorplan_cases.py
+test-check-floorplan: $(BUILD)/place.def
+	$(PYTHON) tests/check_floorplan_cases.py --def $(BUILD)/place.def
 
 # shift a pattern through every scan chain of the stitched netlist
 SCAN_NETLIST ?= $(BUILD)/place.v

@@ -528,12 +528,17 @@ def main():
         core_lengths = lengths[:-1]
         if core_lengths and max(core_lengths) - min(core_lengths) > 1:
             misses.append(f"clk chains range from {min(core_lengths)} to {max(core_lengths)} flops")
-        if seen != scan_flops:
-            misses.append(f"{len(scan_flops - seen)} scan flops on no chain")
+        # a scan flop whose clock pin a tie cell holds (a spare) has no clock to shift with and stays off the chains
+        def tied_clock(inst):
+            source = driver.get(net_of.get((inst, "CLK")))
+            return source is not None and source[0] != "PIN" and components[source[0]][0].startswith("TIE")
+        tied = {name for name in scan_flops - seen if tied_clock(name)}
+        if seen != scan_flops - tied:
+            misses.append(f"{len(scan_flops - seen - tied)} scan flops on no chain")
         synchronizers = [name for name in other_flops if components[name][0].startswith("DFFASR")]
         if len(synchronizers) != 4 or len(other_flops) != 4:
             misses.append(f"{len(other_flops)} flops off the chains, of which {len(synchronizers)} reset synchronizer flops (4 planned)")
-        detail = f"4 reset synchronizer flops off the chains, {chains} chains, clk lengths {min(core_lengths) if core_lengths else 0} to {max(core_lengths) if core_lengths else 0}, cfg_clk {lengths[-1] if lengths else 0}"
+        detail = f"4 reset synchronizer flops and {len(tied)} scan flops with a tied clock off the chains, {chains} chains, clk lengths {min(core_lengths) if core_lengths else 0} to {max(core_lengths) if core_lengths else 0}, cfg_clk {lengths[-1] if lengths else 0}"
         return not misses, "; ".join(misses[:5]) or detail
     check.run("scan chains", chains_check)
 

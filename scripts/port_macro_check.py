@@ -63,6 +63,7 @@ class Netlist:
         self.drivers = defaultdict(list)
         self.physical = 0
         self.unknown = defaultdict(int)
+        self.idle = []
         self.errors = []
         self.read(path)
 
@@ -118,6 +119,7 @@ class Netlist:
             self.add_instance(statement)
         for statement in assigns:
             self.add_assign(statement)
+        self.check_idle()
 
         for name in self.header:
             if name not in self.directions:
@@ -223,9 +225,24 @@ class Netlist:
         else:
             outputs = OUTPUT_PINS
         if not any(pin in outputs for pin, _ in pins):
-            self.error(f"{shown(name)} ({cell}) has no output pin among {', '.join(sorted(outputs))}")
+            # A cell with no output connected drives nothing, so it can lie on no path; it is kept aside and
+            # accepted only if a tie cell holds every net that it reads (a spare), since an output pin of another
+            # name would otherwise be taken for an input
+            self.idle.append((name, cell, pins))
             return
         self.add(name, cell, kind, pins, outputs)
+
+    def check_idle(self):
+        """Accept the cells that drive nothing only where tie cells hold all of their inputs."""
+        for name, cell, pins in self.idle:
+            for pin, nets in pins:
+                for net in nets:
+                    if net is None:
+                        continue
+                    drivers = self.drivers.get(net, [])
+                    if not drivers or any(not self.cells[index].startswith("TIE") for index, _ in drivers):
+                        self.error(f"{shown(name)} ({cell}) has no output pin among {', '.join(sorted(OUTPUT_PINS))}, "
+                                   f"and its pin {pin} reads {shown(net)}, which no tie cell holds")
 
     def add(self, name, cell, kind, pins, outputs):
         index = len(self.names)
@@ -367,7 +384,7 @@ def main():
     counts = Counter(netlist.kinds)
     say(f"read in {time.time() - start:.1f} s: {len(netlist.names)} instances "
         f"({counts['combinational']} combinational, {counts['sequential']} sequential, {counts['macro']} macros), "
-        f"{netlist.physical} physical cells skipped")
+        f"{netlist.physical} physical cells skipped, {len(netlist.idle)} cells with no output connected and every input tied")
     types = Counter(netlist.cells[index] for index in macros)
     say("macros: " + ", ".join(f"{cell} x{count}" for cell, count in sorted(types.items())))
     clocks = [port for port in inputs if port in CLOCK_PORTS]

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 # Floorplan check on wrong inputs
 
+import argparse
 import os
 import re
 import subprocess
@@ -31,7 +32,37 @@ def expect_failure(title, def_file, settings, lines):
     return True
 
 
+def clock_a_tied_flop(def_file, folder):
+    """Write a copy of a placed DEF with the clock pin of one tied-clock flop (a spare) moved onto clk."""
+    text = open(def_file).read()
+    masters = dict(re.findall(r"^    - (\S+) (\S+) \+", text, re.M))
+    nets = text.index("\nNETS ")
+    tied = None
+    for net in re.finditer(r"^    - (\S+) (\([^;]*);", text[nets:], re.M):
+        pins = re.findall(r"\( (\S+) (\S+) \)", net.group(2))
+        if not any(masters.get(inst, "").startswith("TIE") for inst, pin in pins):
+            continue
+        flops = [inst for inst, pin in pins if pin == "CLK"]
+        if flops:
+            tied = (nets + net.start(), nets + net.end(), net.group(0), flops[0])
+            break
+    if tied is None:
+        raise SystemExit(f"no flop with a tied clock in {def_file}")
+    start, end, body, flop = tied
+    entry = f"( {flop} CLK ) "
+    text = text[:start] + body.replace(entry, "", 1) + text[end:]
+    text, count = re.subn(r"^(    - clk \( PIN clk \) )", lambda m: m.group(1) + entry, text, count=1, flags=re.M)
+    if count != 1:
+        raise SystemExit(f"no net clk in {def_file}")
+    path = os.path.join(folder, "clocked_spare.def")
+    open(path, "w").write(text)
+    return path, flop
+
+
 def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--def", dest="def_file", help="placed DEF with spare flops, for the tied-clock case")
+    args = parser.parse_args()
     results = []
 
     # breach the keep-out and put an AXI4 pin on the north edge
@@ -58,6 +89,16 @@ def main():
             text = re.sub(r"^DIEAREA .*$", f"DIEAREA {die} ;", text, flags=re.M)
             open(def_file, "w").write(text)
             results.append(expect_failure(title, def_file, SETTINGS, [line]))
+
+    # clock a spare flop, whose clock a tie cell held, from the clock port: it is then a register on no chain
+    if args.def_file:
+        with tempfile.TemporaryDirectory() as folder:
+            def_file, flop = clock_a_tied_flop(args.def_file, folder)
+            results.append(expect_failure(f"clock of {flop} moved from its tie cell to clk", def_file, SETTINGS,
+                                          [r"^FAIL scan chains: .*1 scan flops on no chain"]))
+    else:
+        print("case: a clocked spare flop\n  wrong: no placed DEF given (--def)")
+        results.append(False)
 
     # give a DEF that does not exist
     results.append(expect_failure("missing DEF", os.path.join(ROOT, "tests", "cases", "missing.def"), SETTINGS,

@@ -133,6 +133,32 @@ def main():
                                   rf"^\s+output {re.escape(OUTPUT_PORT)} is reached from {re.escape(check.shown(netlist.names[macro]))}/"
                                   rf"{re.escape(read_pin)} .*through 1 cell: port_macro_buffer", clean_paths))
 
+    # move one input of a cell that drives nothing (a spare) from its tie net to an input port: the check must
+    # then refuse the netlist, since it takes such a cell as idle only while tie cells hold all of its inputs
+    print("case: an input of a cell with no output connected moved to a port", flush=True)
+    if not netlist.idle:
+        print("  wrong: the netlist has no cell with no output connected to break")
+        results.append(False)
+    else:
+        name, cell, pins = netlist.idle[0]
+        pin = next(pin for pin, nets in pins if any(net is not None for net in nets))
+        start, end = statement_span(text, name)
+        statement, count = re.subn(rf"\.{pin}\s*\([^()]*\)", f".{pin}({written(INPUT_PORT)})", text[start:end])
+        folder = os.path.join(args.work, "idle_input")
+        os.makedirs(folder)
+        broken_path = os.path.join(folder, "netlist.v")
+        open(broken_path, "w").write(text[:start] + statement + text[end:])
+        code, output, last, paths, seconds = run(broken_path)
+        open(os.path.join(folder, "check.log"), "w").write(output)
+        pattern = rf"{re.escape(check.shown(name))} \({cell}\) has no output pin .* its pin {pin} reads "
+        if count != 1 or code != 1 or not re.search(pattern, output, re.M):
+            print(output)
+            print(f"  wrong: exit {code}, pattern {'found' if re.search(pattern, output, re.M) else 'missing'}")
+            results.append(False)
+        else:
+            print(f"  caught in {seconds:.1f} s: exit {code}, {last}", flush=True)
+            results.append(True)
+
     caught = sum(results)
     if not clean:
         print(f"port-macro broken cases: FAIL ({caught} of {len(results)} caught, but the clean netlist fails the check)")
