@@ -153,15 +153,15 @@ insertion delay is the middle of the view's clock tree path.
 =========================== ========= ======= ======== ============= ============
 Pins                        Direction Clock   Budget   Setup margin  Hold margin
 =========================== ========= ======= ======== ============= ============
-``m_axi_*``                 in        clk     340 ps   113.2 ps      37.2 ps
-``m_axi_*``                 out       clk     340 ps   230.4 ps      40.9 ps
-``s_axil_*``                in        cfg_clk 925 ps   468.7 ps      27.3 ps
-``s_axil_*``                out       cfg_clk 925 ps   488.1 ps      59.9 ps
-``irq``                     out       cfg_clk 420 ps   1,016.7 ps    86.2 ps
-``scan_in[14:0]``           in        clk     340 ps   199.4 ps      39.4 ps
-``scan_out[14:0]``          out       clk     340 ps   182.9 ps      90.5 ps
-``scan_in[15]``             in        cfg_clk 925 ps   556.7 ps      37.7 ps
-``scan_out[15]``            out       cfg_clk 925 ps   501.7 ps      104.6 ps
+``m_axi_*``                 in        clk     340 ps   78.8 ps       32.6 ps
+``m_axi_*``                 out       clk     340 ps   240.1 ps      33.5 ps
+``s_axil_*``                in        cfg_clk 925 ps   453.2 ps      27.3 ps
+``s_axil_*``                out       cfg_clk 925 ps   492.6 ps      59.4 ps
+``irq``                     out       cfg_clk 420 ps   1,018.3 ps    86.9 ps
+``scan_in[14:0]``           in        clk     340 ps   229.4 ps      42.0 ps
+``scan_out[14:0]``          out       clk     340 ps   211.0 ps      82.9 ps
+``scan_in[15]``             in        cfg_clk 925 ps   570.0 ps      33.9 ps
+``scan_out[15]``            out       cfg_clk 925 ps   507.1 ps      96.9 ps
 =========================== ========= ======= ======== ============= ============
 
 The views carry no arc for the pins that the design leaves constant or unread (``m_axi_araddr[3:0]``,
@@ -188,21 +188,21 @@ the SoC's clock tree against that mean.
 =========== ====== ============================= ============================
 Clock       Corner Mean arrival at the registers Clock tree path in the view
 =========== ====== ============================= ============================
-``clk``     SS     221.8 ps                      205.1 to 258.1 ps
-``cfg_clk`` SS     240.1 ps                      226.8 to 254.9 ps
-``clk``     FF     138.4 ps                      128.3 to 161.5 ps
-``cfg_clk`` FF     149.4 ps                      143.0 to 159.7 ps
+``clk``     SS     203.1 ps                      193.6 to 235.3 ps
+``cfg_clk`` SS     232.2 ps                      221.5 to 247.8 ps
+``clk``     FF     127.9 ps                      116.8 to 149.0 ps
+``cfg_clk`` FF     139.0 ps                      133.7 to 150.7 ps
 =========== ====== ============================= ============================
 
 The mean arrival is printed by ``make views`` for an ideal edge at the pin, and the clock tree path is read at a
-20 ps transition on the pin. The two trees differ by 18.3 ps at the slow corner, because their balancing used the
-ports' driving cell, which the views leave out. With that driving cell, the sign-off timing of run r16 gives mean
-arrivals of 256.6 ps for ``clk`` and 251.5 ps for ``cfg_clk`` at the slow corner and 151.4 ps and 154.8 ps at the
-fast one. Each macro's clock
-pin is driven by its own clock gate, fed from the register tree near the mean register latency, so the macros add no
-insertion delay of their own: their clock pins arrive between 2.7 ps before and 19.9 ps after the mean register
-arrival at the slow corner, and between 2.9 ps before and 11.2 ps after it at the fast corner (clock report of run
-r16).
+20 ps transition on the pin. The two trees differ by 29.1 ps at the slow corner in the views, because their
+balancing used the ports' driving cell, which the views leave out, and the ``clk`` pin drives the larger load. With
+that driving cell, the clock report of run r18, on the layout extracted as sign-off extracts it, gives mean arrivals
+of 236.8 ps for ``clk`` and 241.2 ps for ``cfg_clk`` at the slow corner and 140.6 ps and 143.8 ps at the fast one.
+Each macro's clock pin is driven by its own clock gate, which hangs on a leaf net of the register tree chosen by
+timing, so the macros add no insertion delay of their own: their clock pins arrive between 6.0 ps before and 4.8 ps
+after the mean register arrival at the slow corner, and between 9.4 ps before and 4.9 ps after it at the fast corner
+(clock report of run r18; release 1.1: 2.7 ps before to 19.9 ps after at the slow corner).
 
 Resets and test
 ---------------
@@ -214,8 +214,8 @@ reset two edges after the pin falls, although the port closes at once. Assert ``
 the memory side of the AXI4 port, or after ``STOP`` and ``IDLE``, because AXI4 has no abort.
 
 In scan test, set ``test_mode`` to 1, which bypasses the reset synchronizers, and shift at up to 100 MHz on both
-clock pins with ``scan_en`` at 1. The four reset-synchronizer flops are not on the chains. A full load takes 934 shift
-cycles, 9.34 us at 100 MHz.
+clock pins with ``scan_en`` at 1. The four reset-synchronizer flops and the 150 spare flops (Spare cells) are not on
+the chains. A full load takes 934 shift cycles, 9.34 us at 100 MHz.
 
 ======== ======= ===========================================
 Chains   Clock   Flops on each
@@ -235,7 +235,7 @@ the SoC's grid down to the M9 straps comes on top of it and must be budgeted at 
 at the typical corner with the cells' power on the sign-off workload and each macro's own Liberty power, to which the
 specification's 4 mW for each ``fakeram_256x128`` and 2 mW for each other macro were added. The macro models draw
 1.345 pJ on every edge of a clock pin and 0.13 mW of leakage. Each macro's clock pin is gated by its enable, so its
-own power follows the share of cycles on which the macro is enabled (run r16).
+own power follows the share of cycles on which the macro is enabled (runs r16 and r18).
 
 ===================================== ===== ============= ============= ===== =============
 Macro                                 Count Enabled on    Own power     Added Carried
@@ -247,7 +247,8 @@ Macro                                 Count Enabled on    Own power     Added Ca
 ``fakeregfile_128x64`` (output queue) 1     23% each port 1.6 mW        2 mW  3.6 mW
 ===================================== ===== ============= ============= ===== =============
 
-The block drew 69.5 mW on the workload at the typical corner (run r16), 28 mW of it the specification's macro power.
+The block drew 69.3 mW on the workload at the typical corner (run r18), 28 mW of it the specification's macro power.
+The spare cells draw 0.16 uW of it; the decoupling cells have no Liberty view and count nothing (Decoupling cells).
 
 The analysis fed each rail as the SoC's grid must feed it. The SoC must connect each rail to the block's M9 straps
 at least this densely:
@@ -259,8 +260,31 @@ at least this densely:
 The analysis placed the feeds on the VSS straps at x = 7.484, 61.484, 115.484, 169.484 and 223.484 um and on the VDD
 straps at x = 27.734, 81.734, 135.734, 189.734 and 243.734 um, each in three rows centred at y = 30, 84 and 138 um.
 
-With that feed the drop was 1.12% on VDD and 1.43% on VSS (run r16). A sparser feed, or one that meets the straps at a
+With that feed the drop was 1.47% on VDD and 1.83% on VSS (run r18; release 1.1: 1.12% and 1.43%). A sparser feed, or one that meets the straps at a
 single point, raises the block's drop in the thin M9 above what was analysed.
+
+Spare cells
+-----------
+
+The block carries 75 groups of spare cells for fixes in the metal layers, 1,200 cells in 152.0 um2, spread so that
+every functional cell has a whole group within 20 um (18.7 um at most, run r18); none lies in the register-file
+fence or the keep-out. Each group holds, all RVT: ``NAND2x1``, ``NOR2x1``, ``AND2x2``, ``OR2x2``, ``INVx2``,
+``INVx4``, ``BUFx2``, ``BUFx4``, ``AO22x1`` (with a spare inverter, the 2:1 multiplexer that the kit lacks),
+``XOR2x1``, ``AOI21x1``, ``OAI21x1``, two ``SDFHx1`` scan flops, and a ``TIELOx1`` and a ``TIEHIx1``. The first row's
+inputs are tied low and the second row's high, every output is open, and the cells are named
+``spare_<group>_<kind>``. The spare flops have their clock tied and are on no scan chain; a fix that uses one
+connects its clock to a leaf of the same clock as the registers that the fix joins. ``views/schorl_ofe_spares.txt``
+(``make spare-list``, from the routed DEF) lists every group's cells, masters and places, and ``make spare-check``
+proves ties, open outputs, whole groups and reach. A flow for metal-only fixes is not part of this release.
+
+Decoupling cells
+----------------
+
+The free rows hold 64,183 of the kit's decoupling cells (``DECAPx1`` to ``DECAPx10``, in the flavor of the cell on
+their left) in 13,754 um2, and 42,161 filler cells where no decoupling cell fits (run r18). The kit's Liberty has no
+view of them, so the block's power and the hand-off Liberty count no leakage for them. An estimate from the kit's
+transistor netlists and models (``make decap-spice``) gives about 220 pF between the rails and 0.7 uW of leakage at
+the typical corner. No analysis of dynamic voltage drop was run, so no figure is claimed for what they gain.
 
 Keep-out
 --------

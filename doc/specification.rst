@@ -651,8 +651,8 @@ scan-in and scan-enable included, is tied by one of its group's two tie cells, e
 inputs low and the second row's high, so that a fix finds both constants in the group. Every output is left open.
 Each cell is named ``spare_<group>_<kind>`` (for instance ``spare_g017_nand2``, ``spare_g017_tie_lo``), and its tie
 nets ``spare_<group>_lo`` and ``spare_<group>_hi``, so that a script finds them by name. The spares are marked
-do-not-touch, so that timing repair neither sizes nor removes them. The spares' leakage is in the power figure; it
-is a few microwatts.
+do-not-touch, so that timing repair neither sizes nor removes them. The spares' leakage is in the power figure:
+0.16 uW in run r18.
 
 The spare flops are not on the scan chains. With its clock tied, a spare flop is no clock sink: it loads no clock
 tree and draws no clock power, and shifting through it would need a clock that a spare must not have. A fix that
@@ -674,8 +674,9 @@ dense windows depends on the placement, which repeats exactly at a fixed thread 
 halo, in the register-file fence or in the north-east keep-out: a grid point that falls there has no group, and the
 script then adds a group at the nearest free rows wherever a cell would still be farther than 19 um from one, which
 leaves 1 um for the moves of detailed placement. The groups are fixed in place before detailed placement, so that no
-later stage moves them. The expected count is about 75 groups, about 1,200 cells (150 of them tie cells) and
-150 um2, 0.4% of the core, which leaves the utilization near 56%. The routed layout's listing of each group's cells
+later stage moves them. The routed layout of release 1.2 (run r18) has 75 groups: 53 on the grid, 23 of them in
+dense windows, and 22 added for reach; 1,200 cells (1,050 spares and 150 tie cells) in 152.0 um2, 0.4% of the core.
+The farthest functional cell, a storage flop at the register-file fence's centre, is 18.7 um from a group. The routed layout's listing of each group's cells
 and place is a hand-off file (``make spare-list``), and a project check (``make spare-check``) proves that every
 spare input is tied, every output open, every group whole and in place, and that no functional cell is farther than
 20 um from a group.
@@ -691,6 +692,8 @@ rows beside the clock gates, the clock tree's last stages, the macro gates and t
 decoupling cells as the rest are. The kit's Liberty has no view of the decoupling cells, so it gives them neither
 capacitance nor leakage, and sign-off's power figure counts no leakage for them. Their leakage and capacitance are
 estimated apart from the kit's transistor netlists and models (``make decap-spice``), and the estimate is reported
-with the layout's figures; it is not part of the power goal. Timing repair on the routed layout removes them with the fillers and fills again after its changes. No
+with the layout's figures; it is not part of the power goal. The routed layout of release 1.2 (run r18) has
+64,183 decoupling cells in 13,754 um2, 46% of the standard-cell area, and 42,161 filler cells in 877 um2; the
+estimate gives them about 220 pF and 0.7 uW of leakage at the typical corner. Timing repair on the routed layout removes them with the fillers and fills again after its changes. No
 sign-off check reads dynamic voltage drop, so no figure is claimed for what the decoupling cells gain; the static
 drop is measured as before.

@@ -3,16 +3,16 @@ schorl_ofe,bench_job_end_ns,123481
 schorl_ofe,bench_job_start_ns,1338
 schorl_ofe,bench_job_tile_cycles,2232
 schorl_ofe,bench_tile_cycles,2050
-schorl_ofe,cell_area_um2,11839
+schorl_ofe,cell_area_um2,12041.2
 schorl_ofe,core_area_um2,40938.2
 schorl_ofe,die_area_um2,42851.6
 schorl_ofe,excepted_endpoints,4300
 schorl_ofe,exceptions,9
-schorl_ofe,hold_slack_ns,0.01148
+schorl_ofe,hold_slack_ns,0.01288
 schorl_ofe,max_delays_ns,12.526
 schorl_ofe,period_ns,0.842
-schorl_ofe,power_mw,69.5206
-schorl_ofe,setup_slack_ns,0.027871
+schorl_ofe,power_mw,69.2977
+schorl_ofe,setup_slack_ns,0.028985
 schorl_ofe,synth_cells,66258
 schorl_ofe,timed_endpoints,60250
-schorl_ofe,wire_length_um,539252
+schorl_ofe,wire_length_um,536052
