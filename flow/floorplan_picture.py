@@ -3,6 +3,7 @@
 
 import argparse
 import os
+import re
 import sys
 
 import klayout.db as db
@@ -40,6 +41,7 @@ INTERFACES = [
 # fill, frame and dither pattern of each layer
 STYLES = {
     "cells": ("#c8c8c8", "#c8c8c8", 0),
+    "spares": ("#2e8b57", "#006400", 0),
     "fence": ("#f4a460", "#c05000", 1),
     "macros": ("#9ec5e8", "#1f4e79", 0),
     "keepout": ("#f08080", "#b00000", 5),
@@ -94,6 +96,19 @@ def main():
             top.shapes(layers["macros"]).insert(db.DBox(*box))
         else:
             top.shapes(layers["cells"]).insert(db.DBox(*box))
+
+    # mark each spare group by its outline, grown so that it shows at the picture's scale
+    groups = {}
+    for name, (master, place) in design["components"].items():
+        found = re.match(r"spare_(g\d+)_", name)
+        if place is None or not found:
+            continue
+        box = box_of(name, design, masters)
+        old = groups.get(found.group(1), box)
+        groups[found.group(1)] = (min(old[0], box[0]), min(old[1], box[1]), max(old[2], box[2]), max(old[3], box[3]))
+    for left, bottom, right, upper in groups.values():
+        x, y = (left + right) / 2, (bottom + upper) / 2
+        top.shapes(layers["spares"]).insert(db.DBox(x - 1.6, y - 1.6, x + 1.6, y + 1.6))
     missing = [path for path in MACRO_PATHS if path + ".u_macro" not in macros]
     if missing:
         print(f"macros not found: {missing}")
