@@ -359,3 +359,63 @@ recompute figures.
      - minor
      - The second row's tie cell is ``TIEHIx1``, the same width, so each group carries both constants.
      - ``make spare-check`` and the spare listing of the release run
+
+Identification register and the fix in the metal layers
+-------------------------------------------------------
+
+Release 1.3 adds the read-only ``ID`` register and makes the change on release 1.2's layout with spare cells. The
+plan (specification, Fixes in the metal layers; interface, Registers) was reviewed before the RTL, from the
+requirements and that plan alone, with release 1.2's routed netlist, DEF and spare listing, the configuration
+unit's RTL and the kit's Liberty to work cases and recompute figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 35 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R36
+     - The read response buffer sits in the south-west corner, and each OR joins read logic at x = 43 um to 63 um
+       with the buffer's inputs at x = 23 um to 29 um. Only four groups lie within 28 um, with one ``OR2x2`` each,
+       so a mapping by cell kind runs out at the sixth OR and takes the seventh 44.6 um away.
+     - critical
+     - An OR is also made of an ``AO22x1`` with its second inputs tied high, or of an ``AOI21x1`` or ``OAI21x1``
+       with one input tied and a spare inverter. The mapping takes the spare nearest to the box of the pins that a
+       gate joins, since the data nets already run from the read logic to the buffer, and stops beyond 40 um.
+     - The mapping report of the release run (each gate's spare and distance)
+   * - R37
+     - Several nets that the fix must reroute (data bits 0 and 8, both error bits, some address bits) already have
+       wires on M5 and M6, so routing the fix on M1 to M4 alone still changes M5, M6, V4 and V5.
+     - major
+     - The masks of the fix are measured by sign-off's frozen check and named, not assumed. Nets that only gain a
+       pin keep their wires, and the write response is changed at its own gate's input, away from the long error
+       net.
+     - Frozen check of the release run (layers kept, nets rerouted)
+   * - R38
+     - Checksums taken from the same rebuild that they are meant to check prove nothing, placement repeats only at a
+       fixed thread count, and the GDS is not covered.
+     - major
+     - The checksums are those of the release run of release 1.2's files, committed with the fix, and the base is
+       rebuilt at the same 8 threads. The GDS carries its write date and is streamed from the checked DEF; the
+       frozen check compares the fixed layout's DEF with the base's.
+     - ``make base-check`` in every fix build, and ``make test-base-check``, which must refuse a changed DEF
+   * - R39
+     - Data bits 0 and 1 reach the skid register through hold buffers. An OR on the skid register's net alone
+       returns 0x00FE0102 when the read channel is free and 0x00FE0103 when it stalls.
+     - minor
+     - The fix moves every load of the data bit's net, the hold buffer included, so both registers see the ORed
+       bit.
+     - Equivalence proof of the fixed netlist against the changed RTL; bench reads of ``ID`` with and without a
+       stalled read channel
+   * - R40
+     - A later release that raises a bit needs another OR near the read buffer, and a falling bit's OR left in place
+       as a buffer shrinks the pool for good. After release 1.3 the groups nearest the configuration unit are
+       partly used.
+     - major
+     - A falling bit gives its OR back (loads back on the data net, inputs back on the ties, output open). The spare
+       check holds the fix's used spares to a list and the free ones to the rules. The next release that changes
+       every layer should tie each release bit to a cell of its own.
+     - Specification (Fixes in the metal layers); spare check and spare listing of the release run

@@ -89,6 +89,7 @@ Registers
 
 Registers are 32 bits wide at word addresses. Writes honour ``wstrb`` byte by byte. A read or write of an address
 that is not listed gets an SLVERR response and has no effect. Bits that are not listed read as 0 and ignore writes.
+A write to a read-only register gets OKAY and changes nothing.
 
 .. list-table::
    :header-rows: 1
@@ -136,6 +137,12 @@ that is not listed gets an SLVERR response and has no effect. Bits that are not 
      - RO
      - 0
      - bits 15:0: patches of the last job that had a clamped read, saturating at 65,535
+   * - 0x01C
+     - ``ID``
+     - RO
+     - 0x00FE0103
+     - bits 31:16 ``BLOCK`` (0x00FE, this block), bits 15:8 ``MAJOR`` and bits 7:0 ``MINOR`` (the hardware
+       release, 1.3); the same value in every cycle and through every reset
    * - 0x040 + 0x20 (l - 1)
      - ``REF_BASE_l``
      - RW
@@ -157,8 +164,9 @@ that is not listed gets an SLVERR response and has no effect. Bits that are not 
      - 0
      - bits 15:0 image stride, bits 31:16 flow stride, in bytes (bits 3:0 and 19:16 read as 0)
 
-``l`` runs from 1 to 4, so the level registers fill 0x040 to 0x0AC. Each buffer address is ``ADDR_HI`` joined with
-the 32-bit base as bits 39:32, plus the offset within the buffer, added over all 40 bits.
+``l`` runs from 1 to 4, so the level registers fill 0x040 to 0x0AC. Offsets between and after the listed registers,
+such as 0x020 to 0x03C and 0x050 to 0x05C, are not listed. Each buffer address is ``ADDR_HI`` joined with the 32-bit
+base as bits 39:32, plus the offset within the buffer, added over all 40 bits.
 
 Memory buffers
 --------------

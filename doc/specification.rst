@@ -238,23 +238,25 @@ value.
    * - 0
      - Register-file read of the flow and the window origin, with bypass
    * - 1
-     - Warp address: integer and fraction split, window clamp, bank addresses of row 0
+     - Warp address: integer and fraction split, patch offset added
    * - 2
-     - Bank access, read registers beside the banks
+     - Warp address: window clamp and bank addresses of row 0, at the bank inputs
    * - 3
-     - Line alignment in each bank pair's channel, 9 pixels a line
+     - Bank access, read registers beside the banks
    * - 4
-     - Lane inputs, two lines of 72 bits to every lane
-   * - 5, 6
-     - Bilinear interpolation, vertical then horizontal
-   * - 7, 8
+     - Line alignment in each bank pair's channel, 9 pixels a line
+   * - 5
+     - Lane inputs, two lines of 72 bits to every lane, and the vertical differences
+   * - 6, 7
+     - Bilinear interpolation, vertical then horizontal, while the template memory is read for the same row
+   * - 8, 9
      - Residual against the template, then the gradient products and the absolute residual
-   * - 9, 10
+   * - 10, 11
      - Reduction over the lanes
-   * - 11 to 18
-     - Row accumulation, row ``r`` entering at cycle ``11 + r``
+   * - 12 to 19
+     - Row accumulation, row ``r`` entering at cycle ``12 + r``
    * - 19
-     - Register-file read of the inverse Hessian (port 1)
+     - Register-file read of the inverse Hessian (port 1), beside the accumulation of row 7
    * - 20, 21
      - Solve: the ``u`` row, then the ``v`` row of the inverse Hessian times the accumulated vector, on one pair of
        multipliers
@@ -264,7 +266,9 @@ value.
    * - 24
      - Flow update with saturation and register-file write
 
-No cycle is spare: the write of cycle 24 falls in the cycle in which the same patch's next iteration reads its flow,
+Each row is taken from the RTL's register stages, counted from the read of cycle 0, and a simulation of a patch's
+first iterations showed each stage's registers load in the cycle of its row. The ``u`` row's partial products are
+added in cycle 21, beside the ``v`` row's multiply. No cycle is spare: the write of cycle 24 falls in the cycle in which the same patch's next iteration reads its flow,
 and the read takes the written value through the bypass. Each line of the window is read through one bank pair: even lines from banks 0 and 1, odd lines
 from banks 2 and 3. Row 0 of an iteration reads both pairs, and each later row reads only the pair whose line is new,
 so that the window fill can use the idle pair. With four lanes a row takes two cycles and the loop takes 32 cycles,
@@ -374,7 +378,7 @@ write in the same cycle. Every bit of an entry is read in every iteration of its
    * - 95:86
      - Window origin modulo 128: line (7 bits) and word across (3 bits)
      - Load
-     - The window clamp at cycle 0 (port 0)
+     - The warp address at cycle 0 (port 0), for the window clamp of cycle 2
 
 The iteration count, the clamp flag and the offset of the patch in its window belong to the three slots of patches
 in flight rather than to the entries. The issue decision reads the iteration count one cycle before the register
@@ -697,3 +701,84 @@ with the layout's figures; it is not part of the power goal. The routed layout o
 estimate gives them about 220 pF and 0.7 uW of leakage at the typical corner. Timing repair on the routed layout removes them with the fillers and fills again after its changes. No
 sign-off check reads dynamic voltage drop, so no figure is claimed for what the decoupling cells gain; the static
 drop is measured as before.
+
+Fixes in the metal layers
+-------------------------
+
+A fault found after tape-out is fixed in the metal layers alone where the spare cells reach it. The layout of the
+release that taped out is the base of the fix: its RTL, testbench and flow scripts stay as they are, so that the
+flow rebuilds the base exactly, and the fix is a change on that database that leaves every cell, tap, filler and
+decoupling cell where it is. Release 1.3 is the first such fix, on the base of release 1.2. It adds the
+identification register, below, and closes the testbench's open cases.
+
+Identification register
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``ID`` at offset 0x01C reads a fixed value that tells software which block and which hardware release it drives:
+the block code 0x00FE in bits 31:16, the major release in bits 15:8 and the minor release in bits 7:0, so release
+1.3 reads 0x00FE0103. The register is read-only and holds no state: it is the same constant in every cycle, through
+every reset, and it needs no flop. A write to it gets OKAY and changes nothing, as a write to the other read-only
+register, ``CLAMP_COUNT``, does. The offsets beside it keep their responses: 0x018 is ``CLAMP_COUNT``, and 0x020 to
+0x03C stay unlisted and answer SLVERR. The interface description (Registers) gives the field table.
+
+In the RTL the register is one more word of the configuration unit's read decode. In the base layout the same
+function is made of spare gates between the registered AXI4-Lite addresses and the two response buffers:
+
+- A read select that is 1 when the registered read address is word 7 (offset 0x01C), built from the decode terms
+  that the base already has (address bits 0 and 1 both set, bits 3 and 4 clear, bits 6 to 9 clear) and address bits
+  2 and 5.
+- For each bit of the value that is 1 (ten bits in release 1.3), an OR of that data bit with the read select, at
+  the read response buffer's input. All loads of the data bit's net move to the OR, the hold buffer before the skid
+  register included, so that the output register and the skid register see the same word. Every other read of word
+  7 gave zero data before, so the OR sets exactly the value's bits.
+- The read response's error bit (bit 1) ANDed with the inverse of the read select.
+- For the write response, the error bit's own gate, an OAI22 whose one side is already true for word 7, takes word
+  7 into its other side through one AND-OR spare.
+
+A spare OR is an ``OR2x2``, an ``AO22x1`` whose second inputs are tied high, or an ``AOI21x1`` or ``OAI21x1`` with
+one input tied and a spare inverter after it, so that the ten ORs find cells in the five groups around the
+configuration unit's response buffers.
+
+A later fix in the metal layers sets another release in the same way. A bit that rises takes one more OR on a spare
+near the read response buffer, fed by the existing read select. A bit that falls gives its OR back: the data net's
+loads return to the data net, the OR's inputs return to its group's ties and its output is left open, so that the
+cell is free again. Neither change touches a base layer. After release 1.3 the five groups nearest the
+configuration unit hold six free cells that can make an OR alone or with an inverter, so a release that raises more
+bits than that reaches farther groups; the next release that changes every layer should give each bit of ``MAJOR``
+and ``MINOR`` its own tie cell, so that a release change is one connection a bit.
+
+Flow of a fix
+~~~~~~~~~~~~~
+
+The fix starts from the base layout rebuilt by the frozen flow at 8 threads, the count at which the release was
+built (placement repeats exactly only at a fixed count), and first shows it equal to the released one: the SHA-256
+checksums of its final DEF and netlist must equal those of the release run of the base, which are committed with
+the fix. The GDS is not compared byte for byte, because it carries the date of its writing; it is streamed from the
+DEF. The RTL and testbench changes are patches that the build applies to a copy of the frozen sources. The changed
+RTL is synthesized with the frozen synthesis script, and this netlist is the reference of the fix. The equivalence
+checker compares the base's final netlist with the reference: the compare points that differ (the registers whose
+next state changed) name the logic of the change.
+
+The change itself is written as a short list of gates of the spare kinds, with their inputs named by existing nets
+and their outputs by the existing pins that they are to drive. A mapping script that every fix reuses takes each
+gate to the free spare of its kind (a NAND, NOR, AND, OR, AND-OR, exclusive OR, AOI, OAI, inverter or buffer, by the
+spare list's names) that lies nearest to the box around the pins that it joins, and among equals nearest to their
+centre, so that it adds the least wire. It frees the spare's inputs from its group's tie nets, connects its inputs
+and output, and moves the named loads. Where that spare lies more than 40 um outside the box, the script stops and
+names the gate, and the fix is then out of the spares' reach.
+
+Only the nets whose pins changed are routed again, and every other net keeps its wires. A net that only gains a pin
+keeps its wires and gains a branch. A net that loses a pin loses its wires and is routed again, because a wire left
+on the lost pin would join it to the new net. The global router gets no room above M4 for the fix's routes, but
+the detailed router may still step onto M5 and M6, and the nets that lose pins had wires up to M6 in the base, so
+the masks of the fix are measured rather than chosen: sign-off's frozen check compares the fix's layout with the
+base and passes only if no cell is added, removed, moved or resized, fill included, the ports, pins, pin order and
+outline are kept, and the layers that the fix leaves alone are kept. Release 1.3 changes M1 to M6 and the vias V1 to
+V5, and keeps M7 to M9 and V6 to V8. Timing is signed off on the fixed layout as on any layout, with the equivalence
+proof and the comparison with the RTL reading its netlist. A hold or transition miss that the fix causes is repaired
+by a spare buffer or by wire alone.
+
+The used spares are listed by the mapping script. The spare check holds the free spares to the rules of Spare cells
+and requires each listed spare to have a connected output and no other spare to have one; the spare listing marks
+used spares. The reach rule still measures to every group, used cells and all. A fix that needs a
+flop takes a spare flop as Spare cells says. Release 1.3 needs none: the identification register holds no state.
