@@ -1,9 +1,13 @@
 #!/bin/bash
-# Equivalence of the placed netlist with the RTL
+# Equivalence of a netlist with the RTL
+# Usage: equivalence.sh TOP BUILD [NETLIST [difference]]. NETLIST defaults to BUILD/place.v. With "difference" the
+# netlist is expected to differ from BUILD's synthesized RTL, and the differing compare points are listed.
 set -euo pipefail
 
 top=$1
 build=$2
+netlist=${3:-$2/place.v}
+purpose=${4:-proof}
 threads=${THREADS:-4}
 mapfile -t sources < "$build/synth.files"
 
@@ -79,12 +83,15 @@ cp -r "$build/synth_stages" "$work/in/stages"
   echo "log_file: 'synthesis.log'"
 } > "$work/synthesis.yaml"
 
-# prove the placed netlist against the synthesized one, register by register, with scan held off
+# prove the netlist against the synthesized one, register by register, with scan held off
 strip_scan "$build/synth.v" "$work/in/synth_core.v"
-strip_scan "$build/place.v" "$work/in/place_core.v"
+strip_scan "$netlist" "$work/in/layout_core.v"
+# A fix's netlist keeps the base's registers, while its reference is a synthesis of its own, which may merge another
+# register, so those two are compared with registers free. A difference is looked for register by register.
+if [ -n "${3:-}" ] && [ "$purpose" != difference ]; then register_mode=replace; else register_mode=strict; fi
 {
-  job_head synth_core.v place_core.v
-  echo "mode: strict"
+  job_head synth_core.v layout_core.v
+  echo "mode: $register_mode"
   echo "constants: {scan_en: 0}"
   echo "log_file: 'layout.log'"
 } > "$work/layout.yaml"
@@ -92,6 +99,22 @@ strip_scan "$build/place.v" "$work/in/place_core.v"
 cd "$work"
 echo "proving the synthesized netlist against the RTL"
 eqcheck --config synthesis.yaml
-echo "proving the placed netlist against the synthesized netlist"
+if [ "$purpose" = difference ]; then
+  # A register that the reference's synthesis merged leaves the comparison undecided (exit 2), but the checker
+  # still names the compare points that differ with the other registers paired, and those are the change
+  echo "comparing $netlist with the synthesized netlist, which must differ"
+  status=0
+  eqcheck --config layout.yaml || status=$?
+  if [ $status -ne 1 ] && [ $status -ne 2 ]; then
+    echo "the comparison ended with exit $status, not with a difference"
+    exit 1
+  fi
+  if ! grep -h "points that differ" layout.log; then
+    echo "the comparison names no differing compare point"
+    exit 1
+  fi
+  exit 0
+fi
+echo "proving $netlist against the synthesized netlist"
 eqcheck --config layout.yaml
-echo "the placed netlist equals the RTL"
+echo "$netlist equals the RTL"
