@@ -8,6 +8,8 @@ include tools/tools.mk
 
 DESIGN ?= design.json
 BUILD ?= build/flow
+# the released layout: the base with the fix in the metal layers
+LAYOUT ?= build/eco
 PYTHON ?= python3
 PYTHON_EXE ?= python3
 FUNC_SDC := constraints/func.sdc
@@ -16,11 +18,12 @@ FLOW_COMMON := flow/common.tcl flow/settings.tcl
 TOP := $(shell $(PYTHON) -c "import json; print(json.load(open('$(DESIGN)'))['top'])" 2>/dev/null)
 RTL_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(DESIGN)'))['files']))" 2>/dev/null)
 
-.PHONY: synth floorplan scan place clock route early check-floorplan test-check-floorplan equivalence FORCE
+.PHONY: synth floorplan scan place clock route base final early check-floorplan test-check-floorplan equivalence FORCE
 
 include mk/timing.mk
 include mk/decap.mk
 include mk/spares.mk
+include mk/eco.mk
 
 # Record a stage's inputs by content, so that a stage reruns only when one of them changes
 define stamp
@@ -67,7 +70,8 @@ clock: $(BUILD)/clock.def
 route: $(BUILD)/route.def
 retap: $(BUILD)/retap.def
 eco: $(BUILD)/eco.def
-final: $(BUILD)/final.gds $(BUILD)/reports/final.png
+base: $(BUILD)/final.gds $(BUILD)/reports/final.png
+final: $(LAYOUT)/final.gds $(LAYOUT)/reports/final.png
 
 $(BUILD)/clock.inputs: $(BUILD)/place.odb flow/clock.tcl $(FLOW_COMMON) $(FUNC_SDC) tools/tools.mk FORCE
 	$(stamp)
@@ -117,15 +121,15 @@ STREAM_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach flavor,L R
   $(foreach macro,fakeram_256x128 fakeram7_64x256 fakeram_256x64 fakeregfile_128x64,$(PLATFORM_DIR)/lef/$(macro).lef)
 STREAM_CELLS := $(foreach flavor,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
 
-$(BUILD)/final.gds: $(BUILD)/final.def flow/stream.py
+%/final.gds: %/final.def flow/stream.py
 	$(PYTHON_EXE) flow/stream.py --def $< --gds $@ --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
-	  --lef $(STREAM_LEFS) --cells $(STREAM_CELLS) 2>&1 | tee $(BUILD)/logs/stream.log
+	  --lef $(STREAM_LEFS) --cells $(STREAM_CELLS) 2>&1 | tee $*/logs/stream.log
 
-$(BUILD)/reports/final.png: $(BUILD)/final.def flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$@ WIRES=1 RESOLUTION=0.6 openroad -exit flow/picture.tcl > $(BUILD)/logs/final_picture.log 2>&1
+%/reports/final.png: %/final.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$@ WIRES=1 RESOLUTION=0.6 openroad -exit flow/picture.tcl > $*/logs/final_picture.log 2>&1
 
 # write the hand-off views, each Liberty corner in a session of its own
-VIEWS := $(BUILD)/views
+VIEWS := $(LAYOUT)/views
 VIEW_MARK := Written by make views from the routed database of $(TOP)
 ABSTRACT_VIEWS := $(addprefix $(VIEWS)/schorl_ofe,.lef .v .spef _func.sdc _shift.sdc)
 LIBERTY_VIEWS := $(VIEWS)/schorl_ofe_ss.lib $(VIEWS)/schorl_ofe_ff.lib
@@ -135,21 +139,21 @@ RELEASED_VIEWS := $(VIEWS)/schorl_ofe.lef $(LIBERTY_VIEWS)
 views: $(ABSTRACT_VIEWS) $(LIBERTY_VIEWS) $(VIEWS)/schorl_ofe.gds $(SPARE_LIST)
 	@ls -l $(VIEWS)
 
-$(ABSTRACT_VIEWS) &: $(BUILD)/final.odb flow/views.tcl $(FLOW_COMMON) constraints/func.sdc constraints/shift.sdc
-	@mkdir -p $(VIEWS) $(BUILD)/logs
-	THREADS=$(THREADS) BUILD_DIR=$(BUILD) VIEWS_DIR=$(VIEWS) VIEW=abstract $(PNR_RUN) flow/views.tcl 2>&1 \
-	  | tee $(BUILD)/logs/views.log
+$(ABSTRACT_VIEWS) &: $(LAYOUT)/final.odb flow/views.tcl $(FLOW_COMMON) constraints/func.sdc constraints/shift.sdc
+	@mkdir -p $(VIEWS) $(LAYOUT)/logs
+	THREADS=$(THREADS) BUILD_DIR=$(LAYOUT) VIEWS_DIR=$(VIEWS) VIEW=abstract $(PNR_RUN) flow/views.tcl 2>&1 \
+	  | tee $(LAYOUT)/logs/views.log
 	$(STRIP_STAMP) $(VIEWS)/schorl_ofe.lef
 	sed -i '1i # $(VIEW_MARK)' $(VIEWS)/schorl_ofe.lef
 
-$(VIEWS)/schorl_ofe_%.lib: $(VIEWS)/schorl_ofe.spef $(BUILD)/final.odb flow/views.tcl $(FLOW_COMMON) $(FUNC_SDC)
-	grep -v set_driving_cell $(FUNC_SDC) > $(BUILD)/liberty_$*.sdc
-	THREADS=$(THREADS) BUILD_DIR=$(BUILD) VIEWS_DIR=$(VIEWS) VIEW=liberty KIT_CORNER=$* \
-	  LIBERTY_SDC=$(BUILD)/liberty_$*.sdc $(PNR_RUN) flow/views.tcl 2>&1 | tee $(BUILD)/logs/views_$*.log
+$(VIEWS)/schorl_ofe_%.lib: $(VIEWS)/schorl_ofe.spef $(LAYOUT)/final.odb flow/views.tcl $(FLOW_COMMON) $(FUNC_SDC)
+	grep -v set_driving_cell $(FUNC_SDC) > $(LAYOUT)/liberty_$*.sdc
+	THREADS=$(THREADS) BUILD_DIR=$(LAYOUT) VIEWS_DIR=$(VIEWS) VIEW=liberty KIT_CORNER=$* \
+	  LIBERTY_SDC=$(LAYOUT)/liberty_$*.sdc $(PNR_RUN) flow/views.tcl 2>&1 | tee $(LAYOUT)/logs/views_$*.log
 	$(STRIP_STAMP) $@
 	sed -i '1i /* $(VIEW_MARK) */' $@
 
-$(VIEWS)/schorl_ofe.gds: $(BUILD)/final.gds
+$(VIEWS)/schorl_ofe.gds: $(LAYOUT)/final.gds
 	@mkdir -p $(VIEWS)
 	cp $< $@
 
@@ -170,27 +174,31 @@ test-check-views: $(VIEW_CHECK_INPUTS)
 	$(PYTHON) tests/check_views_broken.py --views $(CHECKED_VIEWS)
 
 # run the whole sign-off and the project's own checks
+SIGNOFF_CONFIG ?= signoff/schorl_ofe_eco.toml
 SIGNOFF_OUT := build/signoff/full
 SIGNOFF_JOBS ?= 4
 .PHONY: signoff check-final clock-report
 
-check-final: $(BUILD)/final.def
+check-final: $(LAYOUT)/final.def
 	$(PYTHON) scripts/check_floorplan.py --def $< --settings flow/settings.tcl --final
 
-clock-report: $(BUILD)/final.def $(BUILD)/final.spef
-	THREADS=$(THREADS) BUILD_DIR=$(BUILD) SDC=$(FUNC_SDC) $(PNR_RUN) scripts/clock_report.tcl 2>&1 | tee $(BUILD)/logs/clock_report.log
+clock-report: $(LAYOUT)/final.def $(LAYOUT)/final.spef
+	THREADS=$(THREADS) BUILD_DIR=$(LAYOUT) SDC=$(FUNC_SDC) $(PNR_RUN) scripts/clock_report.tcl 2>&1 | tee $(LAYOUT)/logs/clock_report.log
 
-signoff: final views
+signoff: final views eco-synth
 	status=0; \
-	{ signoff run signoff/schorl_ofe.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) | tee $(BUILD)/logs/signoff.log; } || status=1; \
+	$(MAKE) --no-print-directory eco-difference 2>&1 | tee $(LAYOUT)/reports/difference.txt || status=1; \
+	$(MAKE) --no-print-directory eco-equivalence || status=1; \
+	{ signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) | tee $(LAYOUT)/logs/signoff.log; } || status=1; \
 	$(MAKE) --no-print-directory check-final || status=1; \
 	$(MAKE) --no-print-directory clock-report || status=1; \
-	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(BUILD)/final.v || status=1; \
-	$(MAKE) --no-print-directory reset-sim || status=1; \
-	$(MAKE) --no-print-directory window-check || status=1; \
+	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(LAYOUT)/final.v || status=1; \
+	$(MAKE) --no-print-directory reset-sim RESET_DESIGN=$(ECO_DESIGN) || status=1; \
+	$(MAKE) --no-print-directory window-check WINDOW_RTL=$(ECO_SRC)/rtl || status=1; \
 	$(MAKE) --no-print-directory check-views || status=1; \
 	$(MAKE) --no-print-directory port-macro || status=1; \
 	$(MAKE) --no-print-directory spare-check || status=1; \
+	$(MAKE) --no-print-directory test-base-check || status=1; \
 	$(MAKE) --no-print-directory cell-census || status=1; \
 	$(MAKE) --no-print-directory timing-compare SIGNOFF_TIMING=$(SIGNOFF_OUT)/timing || status=1; \
 	exit $$status
@@ -201,12 +209,12 @@ POWER_OUT ?= $(SIGNOFF_OUT)
 
 power-breakdown:
 	$(PYTHON) scripts/power_breakdown.py --power $(POWER_OUT)/power --activity $(POWER_OUT)/activity/activity.tcl \
-	  --netlist $(BUILD)/final.v --limits signoff/schorl_ofe.limits.toml | tee $(BUILD)/reports/power_breakdown.txt
+	  --netlist $(LAYOUT)/final.v --limits signoff/schorl_ofe.limits.toml | tee $(BUILD)/reports/power_breakdown.txt
 
 # check that a register separates every port from the macros
 # The test controls are held by case analysis in functional mode, and the resets reach macro enables only through
 # the test-mode bypass of their synchronizers.
-PORT_MACRO_NETLIST ?= $(BUILD)/final.v
+PORT_MACRO_NETLIST ?= $(LAYOUT)/final.v
 PORT_MACRO_STATIC := --static scan_en --static test_mode --static rst_n --static cfg_rst_n
 .PHONY: port-macro test-port-macro
 
@@ -241,8 +249,10 @@ test-scan-sim: $(BUILD)/place.def
 	$(PYTHON) tests/scan_shift_sim_broken.py $(SCAN_NETLIST) --chains $(SCAN_CHAINS) --simulator "$(SIM_RUN)"
 
 # check that no control output is unknown after reset
+RESET_DESIGN ?= $(DESIGN)
+
 reset-sim:
-	$(PYTHON) scripts/reset_x_sim.py --simulator "$(SIM_RUN)"
+	$(PYTHON) scripts/reset_x_sim.py --design $(RESET_DESIGN) --simulator "$(SIM_RUN)"
 
 test-reset-sim:
 	$(PYTHON) tests/reset_x_sim_missing_reset.py --simulator "$(SIM_RUN)"
@@ -251,8 +261,10 @@ test-reset-sim:
 WINDOW_CHECK_WORK ?= build/window_fill_check
 .PHONY: window-check test-window-check
 
+WINDOW_RTL ?= rtl
+
 window-check:
-	$(PYTHON) scripts/window_fill_check.py --work $(WINDOW_CHECK_WORK)/rtl --simulator "$(SIM_RUN)"
+	$(PYTHON) scripts/window_fill_check.py --rtl-dir $(WINDOW_RTL) --work $(WINDOW_CHECK_WORK)/rtl --simulator "$(SIM_RUN)"
 
 test-window-check:
 	$(PYTHON) tests/window_fill_check_broken.py --work $(WINDOW_CHECK_WORK)/broken --simulator "$(SIM_RUN)"
@@ -270,7 +282,7 @@ equivalence: $(BUILD)/place.def
 # continuous integration: every step runs, and the last line counts them
 CI_STEPS := model reset-sim test-reset-sim window-check test-window-check test-tile-time released-views function \
   place check-floorplan test-check-floorplan scan-sim test-scan-sim port-macro test-port-macro spare-check \
-  test-spare-check equivalence early
+  test-spare-check equivalence early eco-synth
 CI_OUT := build/ci
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
@@ -288,8 +300,10 @@ ci:
 ci-model:
 	$(PYTHON) -m pytest -q model/test_model.py
 
-ci-function:
-	signoff run signoff/schorl_ofe.toml --only lock,design,bench,coverage,mutants -j 8 --out $(CI_OUT)/function
+ci-function: eco-src
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out $(CI_OUT)/function
+
+ci-eco-synth: eco-synth
 
 ci-place: place
 
@@ -297,11 +311,13 @@ ci-check-floorplan: check-floorplan
 
 ci-test-check-floorplan: test-check-floorplan
 
-ci-reset-sim: reset-sim
+ci-reset-sim: eco-src
+	$(MAKE) --no-print-directory reset-sim RESET_DESIGN=$(ECO_DESIGN)
 
 ci-test-reset-sim: test-reset-sim
 
-ci-window-check: window-check
+ci-window-check: eco-src
+	$(MAKE) --no-print-directory window-check WINDOW_RTL=$(ECO_SRC)/rtl
 
 ci-test-window-check: test-window-check
 
@@ -322,7 +338,7 @@ ci-test-port-macro: $(BUILD)/place.def
 	$(MAKE) --no-print-directory test-port-macro PORT_MACRO_NETLIST=$(BUILD)/place.v
 
 ci-spare-check: $(BUILD)/place.def
-	$(MAKE) --no-print-directory spare-check SPARE_DEF=$(BUILD)/place.def SPARE_NETLIST=$(BUILD)/place.v
+	$(MAKE) --no-print-directory spare-check SPARE_DEF=$(BUILD)/place.def SPARE_NETLIST=$(BUILD)/place.v SPARE_USED=
 
 ci-test-spare-check: $(BUILD)/place.def
 	$(MAKE) --no-print-directory test-spare-check SPARE_DEF=$(BUILD)/place.def SPARE_NETLIST=$(BUILD)/place.v

@@ -2,7 +2,7 @@
 
 TIMING_MODES := func shift
 TIMING_CORNERS := SS TT FF
-TIMING_DIR := $(BUILD)/reports/timing
+TIMING_DIR := $(LAYOUT)/reports/timing
 TIMING_REPORTS := $(foreach mode,$(TIMING_MODES),$(foreach corner,$(TIMING_CORNERS),$(TIMING_DIR)/$(mode)_$(corner).tsv))
 TIMING_JOBS ?= 2
 SIGNOFF_TIMING ?= $(SIGNOFF_OUT)/timing
@@ -16,14 +16,14 @@ timing-report:
 timing_mode = $(firstword $(subst _, ,$*))
 timing_corner = $(lastword $(subst _, ,$*))
 
-$(TIMING_DIR)/%.tsv: $(BUILD)/final.odb $(BUILD)/final.spef flow/timing_report.tcl $(FLOW_COMMON) constraints/func.sdc constraints/shift.sdc
-	@mkdir -p $(@D) $(BUILD)/logs
+$(TIMING_DIR)/%.tsv: $(LAYOUT)/final.odb $(LAYOUT)/final.spef flow/timing_report.tcl $(FLOW_COMMON) constraints/func.sdc constraints/shift.sdc
+	@mkdir -p $(@D) $(LAYOUT)/logs
 	@echo "timing of $(timing_mode) mode at $(timing_corner)"
-	@THREADS=$(THREADS) BUILD_DIR=$(BUILD) MODE=$(timing_mode) KIT_CORNER=$(timing_corner) SDC=constraints/$(timing_mode).sdc \
-	  OUT=$@ $(PNR_RUN) flow/timing_report.tcl > $(BUILD)/logs/timing_$*.log 2>&1 || { tail -20 $(BUILD)/logs/timing_$*.log; exit 1; }
-	@grep -E "^(worst|bank|line)" $(BUILD)/logs/timing_$*.log | sed 's/^/$*: /'
+	@THREADS=$(THREADS) BUILD_DIR=$(LAYOUT) MODE=$(timing_mode) KIT_CORNER=$(timing_corner) SDC=constraints/$(timing_mode).sdc \
+	  OUT=$@ $(PNR_RUN) flow/timing_report.tcl > $(LAYOUT)/logs/timing_$*.log 2>&1 || { tail -20 $(LAYOUT)/logs/timing_$*.log; exit 1; }
+	@grep -E "^(worst|bank|line)" $(LAYOUT)/logs/timing_$*.log | sed 's/^/$*: /'
 
 # compare the six reports with a sign-off run's timing
 timing-compare: timing-report
 	$(PYTHON) scripts/timing_compare.py --flow $(TIMING_DIR) --signoff $(SIGNOFF_TIMING) \
-	  --output $(BUILD)/reports/timing_compare.rst
+	  --output $(LAYOUT)/reports/timing_compare.rst

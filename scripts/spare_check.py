@@ -553,6 +553,7 @@ def main():
     parser.add_argument("--settings", default=os.path.join(ROOT, "flow", "settings.tcl"))
     parser.add_argument("--reach", type=float, help="um from a functional cell to a whole group (default: the settings' spare_reach, else 20)")
     parser.add_argument("--lef", nargs="+", help="cell LEFs (default: the kit's L, R and SL libraries)")
+    parser.add_argument("--used", help="list of the spares that a fix in the metal layers uses, one name a line")
     args = parser.parse_args()
     started = time.time()
     faults = []
@@ -573,6 +574,10 @@ def main():
         say(f"reading {args.netlist}")
         netlist = Netlist(args.netlist, lambda name: name.startswith("spare_"))
         say(f"  {len(netlist.masters)} instances, {len(netlist.connections)} nets in {time.time() - started:.1f} s")
+        used = set()
+        if args.used:
+            say(f"reading {args.used}")
+            used = {line.strip() for line in open(args.used) if line.strip()}
     except (ParseError, OSError, ValueError) as problem:
         say(f"spare-check FAIL: {problem}")
         return 1
@@ -677,6 +682,15 @@ def main():
             pins = netlist.pins.get(name, {})
             for pin in sorted(set(pins) - set(directions)):
                 faults.append(f"{group}: {name} has pin {pin}, which {master} lacks")
+
+            # A used spare is a working cell: it must drive something, and its inputs may read any net
+            if name in used:
+                loads = [f"{instance}/{other}" for pin, direction in directions.items() if direction == "OUTPUT"
+                         for net in pins.get(pin, []) for instance, other in netlist.connections.get(net, [])
+                         if (instance, other) != (name, pin)]
+                if not loads:
+                    faults.append(f"{group}: {name} is listed as used but its output drives nothing")
+                continue
             for pin, direction in sorted(directions.items()):
                 nets = pins.get(pin, [])
                 if direction == "INOUT" or direction is None:
@@ -723,6 +737,11 @@ def main():
             if net in netlist.port_bits:
                 faults.append(f"{group}: tie net {net} is a port")
 
+    # every listed spare must exist and be a spare, not a tie cell
+    known = {name for members in groups.values() for kind, name in members.items() if kind not in ties}
+    for name in sorted(used - known):
+        faults.append(f"{name} is listed as used but is not a spare cell of the layout")
+
     # measure the reach from every functional cell to the nearest whole group
     worst = (0.0, None)
     far = []
@@ -760,8 +779,8 @@ def main():
                 details.append(f"{name} {value:.2f} um")
 
     # report
-    say(f"groups {len(groups)}, spare cells {spare_cells}, tie cells {tie_cells}, spare area {spare_area:.2f} um2 "
-        "(tie cells included)")
+    say(f"groups {len(groups)}, spare cells {spare_cells} ({len(used & known)} used by a fix), tie cells {tie_cells}, "
+        f"spare area {spare_area:.2f} um2 (tie cells included)")
     if worst[1]:
         say(f"functional cells {functional}, worst distance to a whole group {worst[0]:.2f} um at {worst[1]} "
             f"(reach {reach:g} um)")

@@ -15,6 +15,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--lef", nargs="+", help="cell LEFs (default: the kit's L, R and SL libraries)")
+    parser.add_argument("--used", help="list of the spares that a fix in the metal layers uses, one name a line")
     args = parser.parse_args()
 
     try:
@@ -22,6 +23,7 @@ def main():
         say(f"reading {args.def_file}")
         layout = Layout(args.def_file)
         masters = complete_lefs(masters, {value[0] for value in layout.components.values()})
+        used = {line.strip() for line in open(args.used) if line.strip()} if args.used else set()
     except (ParseError, OSError, ValueError) as problem:
         say(f"spare-list FAIL: {problem}")
         return 1
@@ -42,19 +44,25 @@ def main():
     with open(args.out, "w", newline="") as handle:
         handle.write("# Written by make spare-list from the routed layout's DEF by scripts/spare_list.py\n")
         handle.write(f"# {layout.design}: {len(groups)} spare groups, coordinates in um, x and y are each cell's "
-                     "DEF origin\n")
+                     "DEF origin; use is free, used by a fix, or tie\n")
         writer = csv.writer(handle)
         writer.writerow(["group", "group_x0", "group_y0", "group_x1", "group_y1", "instance", "master", "x", "y",
-                         "orientation"])
+                         "orientation", "use"])
         for group, members in groups.items():
             places = {name: layout.components[name] for name in members.values()}
             box = union([footprint(masters, master, x, y, orient) for master, status, x, y, orient in places.values()])
             for name, (master, status, x, y, orient) in sorted(places.items(), key=lambda item: (item[1][3], item[1][2])):
-                writer.writerow([group, *(f"{value:.3f}" for value in box), name, master, f"{x:.3f}", f"{y:.3f}", orient])
+                use = "used" if name in used else "tie" if "_tie_" in name else "free"
+                writer.writerow([group, *(f"{value:.3f}" for value in box), name, master, f"{x:.3f}", f"{y:.3f}", orient,
+                                 use])
                 cells += 1
     if strays:
         say(f"  not listed, named like spares but outside the pattern: {', '.join(strays)}")
-    say(f"spare-list: {len(groups)} groups, {cells} cells written to {args.out}")
+    missing = used - {name for members in groups.values() for name in members.values()}
+    if missing:
+        say(f"spare-list FAIL: listed as used but not in the layout: {', '.join(sorted(missing))}")
+        return 1
+    say(f"spare-list: {len(groups)} groups, {cells} cells ({len(used)} used by a fix) written to {args.out}")
     return 0
 
 
