@@ -2,8 +2,10 @@
 
 # Each gate is {name kind {input net ...} {load pin ...}}. An input is an existing net, the output of an earlier
 # gate (eco_<name>), or the spare group's own tie (lo, hi). Each load pin leaves its net for the gate's output.
-# The nets are those of release 1.2's routed netlist, and each comment gives the function that the difference
-# report found for it. a0 to a9 are the registered AXI4-Lite address bits of a read (ar) or a write (aw).
+# The nets are those of release 1.2's routed netlist. a0 to a9 are the registered AXI4-Lite address bits of a read
+# (ar) or a write (aw), and each address term below was found by scripts/net_functions.py with the QN pins of
+# u_cfg.u_ar_skid.out_data[0..9] or u_cfg.u_aw_skid.out_data[0..9] as inverted leaves. The data and error bits are
+# the nets at the response buffers' inputs, traced back from their skid registers through any hold buffer.
 set fix_gates {}
 
 # read select: ar word 7
