@@ -194,7 +194,7 @@ signoff: final views eco-synth
 	$(MAKE) --no-print-directory clock-report || status=1; \
 	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(LAYOUT)/final.v || status=1; \
 	$(MAKE) --no-print-directory reset-sim RESET_DESIGN=$(ECO_DESIGN) || status=1; \
-	$(MAKE) --no-print-directory window-check WINDOW_RTL=$(ECO_SRC)/rtl || status=1; \
+	$(MAKE) --no-print-directory window-check WINDOW_RTL=$(ECO_SRC)/rtl WINDOW_TB=$(ECO_SRC)/tb || status=1; \
 	$(MAKE) --no-print-directory check-views || status=1; \
 	$(MAKE) --no-print-directory port-macro || status=1; \
 	$(MAKE) --no-print-directory spare-check || status=1; \
@@ -262,9 +262,10 @@ WINDOW_CHECK_WORK ?= build/window_fill_check
 .PHONY: window-check test-window-check
 
 WINDOW_RTL ?= rtl
+WINDOW_TB ?= tb
 
 window-check:
-	$(PYTHON) scripts/window_fill_check.py --rtl-dir $(WINDOW_RTL) --work $(WINDOW_CHECK_WORK)/rtl --simulator "$(SIM_RUN)"
+	$(PYTHON) scripts/window_fill_check.py --rtl-dir $(WINDOW_RTL) --tb-dir $(WINDOW_TB) --work $(WINDOW_CHECK_WORK)/rtl --simulator "$(SIM_RUN)"
 
 test-window-check:
 	$(PYTHON) tests/window_fill_check_broken.py --work $(WINDOW_CHECK_WORK)/broken --simulator "$(SIM_RUN)"
@@ -317,7 +318,7 @@ ci-reset-sim: eco-src
 ci-test-reset-sim: test-reset-sim
 
 ci-window-check: eco-src
-	$(MAKE) --no-print-directory window-check WINDOW_RTL=$(ECO_SRC)/rtl
+	$(MAKE) --no-print-directory window-check WINDOW_RTL=$(ECO_SRC)/rtl WINDOW_TB=$(ECO_SRC)/tb
 
 ci-test-window-check: test-window-check
 

@@ -14,7 +14,6 @@ import time
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CHECKER = os.path.join(ROOT, "tb", "window_fill_check.sv")
-MODELS = sorted(glob.glob(os.path.join(ROOT, "tb", "models", "*.sv")))
 KIT_CELLS = os.path.join("platforms", "asap7", "verilog", "stdcell", "asap7sc7p5t_AO_RVT_TT_201020.v")
 RUN_SECONDS = 600
 
@@ -55,6 +54,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--design", default=os.path.join(ROOT, "design.json"))
     parser.add_argument("--rtl-dir", default=os.path.join(ROOT, "rtl"), help="folder that stands in for rtl/")
+    parser.add_argument("--tb-dir", default=os.path.join(ROOT, "tb"), help="folder that stands in for tb/")
     parser.add_argument("--work", default=os.path.join(ROOT, "build", "window_fill_check"))
     parser.add_argument("--simulator", default=os.environ.get("SIM_RUN") or os.path.join(ROOT, "tools", "simulate.sh"),
                         help="simulator command")
@@ -80,7 +80,17 @@ def main():
             print(f"FAIL: RTL file {path} is not under rtl/")
             return 1
         rtl.append(os.path.join(rtl_dir, path[len("rtl/"):]))
-    sources = rtl + MODELS + [os.path.join(ROOT, path) for path in bench["files"]] + [CHECKER]
+    # take the bench, the macro models and the checker from --tb-dir
+    tb_dir = os.path.abspath(args.tb_dir)
+    bench_files = []
+    for path in bench["files"]:
+        if not path.startswith("tb/"):
+            print(f"FAIL: bench file {path} is not under tb/")
+            return 1
+        bench_files.append(os.path.join(tb_dir, path[len("tb/"):]))
+    models = sorted(glob.glob(os.path.join(tb_dir, "models", "*.sv")))
+    checker = os.path.join(tb_dir, os.path.basename(CHECKER))
+    sources = rtl + models + bench_files + [checker]
     missing = [path for path in sources if not os.path.exists(path)]
     if missing:
         print(f"FAIL: missing source files {missing}")

@@ -227,6 +227,23 @@ def main():
     results.append(expect_failure(work, f"{spare} as {OTHER_FLAVOR}", broken_def, netlist,
                                   rf"^\s+{group}: {spare} is {OTHER_FLAVOR}, not {master}"))
 
+    # list a free spare as used by a fix
+    work = folder("used_but_open")
+    spare = f"spare_{group}_or2"
+    used = os.path.join(work, "used_spares.txt")
+    open(used, "w").write(spare + "\n")
+    results.append(expect_failure(work, f"{spare} listed as used with its output open", args.layout, args.netlist,
+                                  rf"^\s+{group}: {spare} is listed as used but its output drives nothing",
+                                  ("--used", used)))
+
+    # list a functional cell as a used spare
+    work = folder("used_not_spare")
+    used = os.path.join(work, "used_spares.txt")
+    open(used, "w").write(cell_name + "\n")
+    results.append(expect_failure(work, f"{cell_name} listed as a used spare", args.layout, args.netlist,
+                                  rf"^\s+{re.escape(cell_name)} is listed as used but is not a spare cell",
+                                  ("--used", used)))
+
     # hold the layout to a reach that no group meets
     work = folder("short_reach")
     results.append(expect_failure(work, "reach of 1 um", args.layout, args.netlist,
