@@ -247,9 +247,9 @@ with the macros' behavioural models and the kit's Liberty to recompute figures.
      - major
      - The table of gated groups names exactly the registers of each. Command pulses, status copies, the
        interrupt and every valid flag stay on the free clock.
-     - By construction, the pulse, status and valid registers keep their release 1.0 code. The locked bench does
-       not run two STARTs without another write between them (run ``done_race`` writes ``STATUS`` between its
-       seven jobs).
+     - By construction, the pulse, status and valid registers keep their release 1.0 code. Since release 1.3 the
+       bench's run ``sizes`` starts a second job with no register write after the first, and run ``core_reset``
+       already wrote ``START`` after a core reset with no other write between.
    * - R24
      - The plan's 33.4 mW for the macros' clocks does not follow from their Liberty (ten pins, two edges,
        1.345 pJ, 1.188 GHz give 31.96 mW), and the share of the register power that the groups remove was not
@@ -419,3 +419,36 @@ unit's RTL and the kit's Liberty to work cases and recompute figures.
        check holds the fix's used spares to a list and the free ones to the rules. The next release that changes
        every layer should tie each release bit to a cell of its own.
      - Specification (Fixes in the metal layers); spare check and spare listing of the release run
+
+Findings of the bench in release 1.3
+------------------------------------
+
+The tests written for release 1.3 from the interface description found two places where the description and the
+RTL differed. Each was settled in the description, because the RTL's behaviour is the one that the specification
+implies.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 35 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R41
+     - Found by the bench's new edge sweep (run ``busy``): a ``START`` first sampled by the core at the fifth
+       ``clk`` edge after ``rst_n`` rises, after the core has left reset at the fourth, is lost, while the interface
+       lost only a ``START`` written during the reset. The sequencer's edge detectors start high after a reset.
+     - minor
+     - The RTL keeps its behaviour and the interface (Resets) now says that a ``START`` is taken from the sixth edge.
+       A trial in which the detectors followed their pulses through the reset took the ``START`` at the fifth edge,
+       but that job then wrote a wrong flow (level 4, pixel 0, 0) in the same run; its cause was not traced.
+     - Bench runs ``core_reset`` (edges 1 to 4 and 6 to 8) and ``busy`` (edge 5)
+   * - R42
+     - Found by the bench (run ``flat``): after ``cfg_rst_n`` alone the interface returned every register to its
+       reset value and kept only ``BUSY``, ``DONE`` and ``ERROR``, but ``CLAMP_COUNT``, ``RD_ERR`` and ``WR_ERR`` are
+       the core's too and read as before the reset, as the specification's Resets section has the status kept.
+     - minor
+     - The interface (Resets) now names every status field and ``CLAMP_COUNT`` as kept in the core.
+     - Bench runs ``flat`` (after a job, and after a read-error job) and ``sizes`` (a configuration reset in mid-job)

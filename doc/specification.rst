@@ -743,8 +743,8 @@ A later fix in the metal layers sets another release in the same way. A bit that
 near the read response buffer, fed by the existing read select. A bit that falls gives its OR back: the data net's
 loads return to the data net, the OR's inputs return to its group's ties and its output is left open, so that the
 cell is free again. Neither change touches a base layer. After release 1.3 the five groups nearest the
-configuration unit hold six free cells that can make an OR alone or with an inverter, so a release that raises more
-bits than that reaches farther groups; the next release that changes every layer should give each bit of ``MAJOR``
+configuration unit can still make nine ORs, from an ``OR2x2``, an ``AO22x1`` or an AOI or OAI with an inverter, so a
+release that raises more bits than that reaches farther groups; the next release that changes every layer should give each bit of ``MAJOR``
 and ``MINOR`` its own tie cell, so that a release change is one connection a bit.
 
 Flow of a fix
