@@ -18,17 +18,20 @@ KIT_CELLS = os.path.join("platforms", "asap7", "verilog", "stdcell", "asap7sc7p5
 RUN_SECONDS = 600
 
 # A one-cycle read round trip without stalls fills the next window soonest after its tile opens. Each run names the
-# least number of core resets (the first one included) and aborts that its bench scenario must show.
+# least number of core resets (the first one included), aborts and target window writes after their job or level
+# ended that its bench scenario must show. The fill_stops run stops eight jobs while their first window fills, so that
+# words the window has already taken are written after the abort.
 RUNS = [
-    ("workload_latency_1", "workload", {"read_latency": "1", "stall": "0"}, (1, 0)),
-    ("workload", "workload", {}, (1, 0)),
-    ("motion48", "motion48", {}, (1, 0)),
-    ("sizes", "sizes", {}, (1, 0)),
-    ("core_reset", "core_reset", {}, (2, 0)),
-    ("cfg_reset", "cfg_reset", {}, (1, 0)),
-    ("stop_reset", "stop_reset", {}, (2, 1)),
-    ("read_error", "read_error", {}, (1, 1)),
-    ("write_error", "write_error", {}, (1, 2)),
+    ("workload_latency_1", "workload", {"read_latency": "1", "stall": "0"}, (1, 0, 0)),
+    ("workload", "workload", {}, (1, 0, 0)),
+    ("motion48", "motion48", {}, (1, 0, 0)),
+    ("sizes", "sizes", {}, (1, 0, 0)),
+    ("core_reset", "core_reset", {}, (2, 0, 0)),
+    ("cfg_reset", "cfg_reset", {}, (1, 0, 0)),
+    ("stop_reset", "stop_reset", {}, (2, 1, 0)),
+    ("fill_stops", "stop_reset", {"fill_stops": "8"}, (2, 9, 1)),
+    ("read_error", "read_error", {}, (1, 1, 0)),
+    ("write_error", "write_error", {}, (1, 2, 0)),
 ]
 
 
@@ -145,16 +148,17 @@ def main():
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
         futures = {pool.submit(simulate, run): run for run in chosen}
         for future in concurrent.futures.as_completed(futures):
-            name, test, _, (least_resets, least_aborts) = futures[future]
+            name, test, _, (least_resets, least_aborts, least_ended) = futures[future]
             output, code, seconds, log_path = future.result()
 
             # judge the run
             hit = re.search(r"^WINDOW FILL FAIL.*$", output, re.M)
-            summary = re.search(r"^window fill check: (\d+) target window writes checked.*$", output, re.M)
+            summary = re.search(r"^window fill check: (\d+) target window writes checked, \d+ of them .*, (\d+) after "
+                                r"their job or level ended$", output, re.M)
             restarts = re.search(r"^window fill restarts: (\d+) core resets, (\d+) aborts, .*$", output, re.M)
             bench_pass = re.search(r"^BENCH PASS", output, re.M)
             started = re.search(rf"^{re.escape(test)}: case ", output, re.M)
-            writes = int(summary.group(1)) if summary else 0
+            writes, ended = (int(summary.group(1)), int(summary.group(2))) if summary else (0, 0)
             resets, aborts = (int(restarts.group(1)), int(restarts.group(2))) if restarts else (0, 0)
             if hit:
                 verdict = hit.group(0)
@@ -171,6 +175,9 @@ def main():
             elif resets < least_resets or aborts < least_aborts:
                 verdict = (f"{resets} core resets and {aborts} aborts seen, fewer than the run's {least_resets} and "
                            f"{least_aborts}")
+            elif ended < least_ended:
+                verdict = (f"{ended} target window writes after their job or level ended, fewer than the run's "
+                           f"{least_ended}")
             else:
                 verdict = None
             if verdict:

@@ -83,6 +83,49 @@ built = "build/eco/views/schorl_ofe_ff.lib"
 committed = "views/schorl_ofe_spares.txt"
 built = "build/eco/views/schorl_ofe_spares.txt"
 
+# defects that the bench's release 1.3 cases were written to find, each planted below the fix's patches
+[[fault]]
+patch = "tests/faults/start_pulse_gated.patch"
+build = "make eco-src"
+fails = "bench:run/sizes"
+
+[[fault]]
+patch = "tests/faults/start_taken_in_reset.patch"
+build = "make eco-src"
+fails = "bench:run/core_reset"
+
+[[fault]]
+patch = "tests/faults/clamp_count_cleared_by_cfg_reset.patch"
+build = "make eco-src"
+fails = "bench:run/sizes"
+
+[[fault]]
+name = "fill_word_dropped_at_abort"
+patch = "tests/faults/fill_word_dropped_at_abort.patch"
+build = "make eco-src"
+command = "make window-check WINDOW_RTL=build/eco/src/rtl WINDOW_TB=build/eco/src/tb"
+says = "after their job or level ended, fewer than the run's"
+
+[[fault]]
+patch = "tests/faults/macro_gate_stuck_enabled.patch"
+build = "make eco-src"
+fails = "bench:run/workload"
+
+[[fault]]
+patch = "tests/faults/id_wrong_release.patch"
+build = "make eco-src"
+fails = "bench:run/workload"
+
+[[fault]]
+patch = "tests/faults/id_write_slverr.patch"
+build = "make eco-src"
+fails = "bench:run/workload"
+
+[[fault]]
+patch = "tests/faults/unlisted_020_okay.patch"
+build = "make eco-src"
+fails = "bench:run/workload"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
