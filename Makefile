@@ -199,6 +199,7 @@ signoff: final views eco-synth
 	$(MAKE) --no-print-directory port-macro || status=1; \
 	$(MAKE) --no-print-directory spare-check || status=1; \
 	$(MAKE) --no-print-directory test-base-check || status=1; \
+	$(MAKE) --no-print-directory fix-paths || status=1; \
 	$(MAKE) --no-print-directory cell-census || status=1; \
 	$(MAKE) --no-print-directory timing-compare SIGNOFF_TIMING=$(SIGNOFF_OUT)/timing || status=1; \
 	exit $$status

@@ -408,8 +408,8 @@ unit's RTL and the kit's Liberty to work cases and recompute figures.
      - minor
      - The fix moves every load of the data bit's net, the hold buffer included, so both registers see the ORed
        bit.
-     - Equivalence proof of the fixed netlist against the changed RTL; bench reads of ``ID`` with and without a
-       stalled read channel
+     - Equivalence proof of the fixed netlist against the changed RTL; the bench's reads of ``ID`` in every run,
+       alone and back to back with other accesses, on the RTL and on both netlists
    * - R40
      - A later release that raises a bit needs another OR near the read buffer, and a falling bit's OR left in place
        as a buffer shrinks the pool for good. After release 1.3 the groups nearest the configuration unit are

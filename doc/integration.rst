@@ -5,9 +5,9 @@ Schorl-OFE is delivered as one flat hard macro, ``schorl_ofe``, for the vision c
 what you receive and what the SoC must provide around the block. The behaviour at the ports is specified in the
 interface description.
 
-The figures below come from the released views of release 1.1 in ``views/`` and from its release run r16, which
-rebuilt the layout of commit 3bf82cc from a clean clone (``make final`` and ``make views`` at eight threads) and found
-the views equal to the committed ones.
+The views in ``views/`` are those of release 1.3, which is release 1.2's layout with a fix in the metal layers
+(Release 1.3, below). Figures that the fix did not change come from release 1.2's release run r19; the others name
+their run.
 
 The block measures 253.53 x 169.02 um (1.5:1, 42,852 um2). Its core runs from (2.484, 2.16) to (251.046, 166.86) um,
 and the keep-out for the process and temperature monitor is (233.53, 149.02) to (253.53, 169.02) um.
@@ -15,8 +15,8 @@ and the keep-out for the process and temperature monitor is (233.53, 149.02) to 
 Views
 -----
 
-``make views`` builds the hand-off views from the routed database into the ``views`` folder of the build
-(``build/flow/views`` by default). It extracts the parasitics once and writes each Liberty view in a session with its
+``make views`` builds the hand-off views from the released layout's database into the ``views`` folder of its build
+(``build/eco/views``, the layout with the fix). It extracts the parasitics once and writes each Liberty view in a session with its
 corner alone, from the functional constraints without the driving cell on the ports, so that the fast view carries
 the fast clock-to-output and no arc carries the driver's delay.
 
@@ -271,11 +271,33 @@ every functional cell has a whole group within 20 um (18.7 um at most, run r18);
 fence or the keep-out. Each group holds, all RVT: ``NAND2x1``, ``NOR2x1``, ``AND2x2``, ``OR2x2``, ``INVx2``,
 ``INVx4``, ``BUFx2``, ``BUFx4``, ``AO22x1`` (with a spare inverter, the 2:1 multiplexer that the kit lacks),
 ``XOR2x1``, ``AOI21x1``, ``OAI21x1``, two ``SDFHx1`` scan flops, and a ``TIELOx1`` and a ``TIEHIx1``. The first row's
-inputs are tied low and the second row's high, every output is open, and the cells are named
+inputs are tied low and the second row's high, every unused output is open, and the cells are named
 ``spare_<group>_<kind>``. The spare flops have their clock tied and are on no scan chain; a fix that uses one
 connects its clock to a leaf of the same clock as the registers that the fix joins. ``views/schorl_ofe_spares.txt``
-(``make spare-list``, from the routed DEF) lists every group's cells, masters and places, and ``make spare-check``
-proves ties, open outputs, whole groups and reach. A flow for metal-only fixes is not part of this release.
+(``make spare-list``, from the routed DEF) lists every group's cells, masters and places, and marks each cell free,
+used by a fix or tie. Release 1.3's fix uses 20 spares in groups ``g000``, ``g001``, ``g002`` and ``g012``, around
+the configuration unit. ``make spare-check`` proves ties, open outputs, whole groups and reach for
+the free spares, and that each used spare drives its fix.
+
+Release 1.3
+-----------
+
+Release 1.3 adds the read-only identification register ``ID`` at offset 0x01C, which reads 0x00FE0103 (block code
+0x00FE, release 1.3); the interface description (Registers) gives its fields. It is made on release 1.2's layout in
+the metal layers alone: no cell was added, removed, moved or resized, fill included, and the ports, pins and outline
+are those of release 1.2. Sign-off's frozen check compared the two layouts and counted 48 rerouted nets.
+
+The masks of release 1.3 are M1 to M6 and the vias V1 to V5. M7, M8 and M9, the vias V6 to V8 and every base layer
+are those of release 1.2. What the SoC must take again:
+
+- the GDS, since six metal and five via layers changed;
+- the netlist and the parasitics, for the SoC's own timing and equivalence runs;
+- the Liberty views at SS and FF, rebuilt from the fixed layout (the configuration port's arcs may move by a few
+  picoseconds);
+- the spare listing, which now marks the used spares.
+
+The abstract (LEF) is rebuilt as well and equals release 1.2's byte for byte, because no pin,
+obstruction or size changed. The constraints are unchanged.
 
 Decoupling cells
 ----------------

@@ -411,7 +411,9 @@ differ by up to 30 ps either way, and every path between the domains is timed wi
 uncertainty (55 ps and 38 ps in place of 25 ps and 8 ps). The SoC must keep its pin-to-pin skew within that bound.
 Both trees are built to the same insertion delay. The configuration unit sends START, STOP and
 the status clears as pulses one ``cfg_clk`` cycle long, whose rising edge the core detects, and the core returns its
-status as levels.
+status as levels. The core's edge detectors start high after a core reset, so that a pulse already high when the reset
+ends is lost; a pulse first sampled on the first edge after the reset is lost with it (interface description,
+Resets).
 
 Port budgets count from the mean clock arrival at the registers, so the insertion delay is not charged to them. The
 port registers are kept within 30 ps of that mean, and the hand-off Liberty and the integration notes give the

@@ -8,7 +8,7 @@ ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 FROZEN_SOURCES := $(sort $(wildcard rtl/*.sv tb/*.sv tb/models/*.sv))
 BASE_SUMS := eco/base.sha256
 
-.PHONY: eco-src eco-synth base-check test-base-check eco-difference eco-equivalence metal-fix
+.PHONY: eco-src eco-synth base-check test-base-check eco-difference eco-equivalence metal-fix fix-paths
 
 # copy the frozen sources and apply the fix's patches
 eco-src: $(ECO_SRC)/applied
@@ -68,3 +68,11 @@ $(ECO_BUILD)/final.spef: $(ECO_BUILD)/final.def flow/extract.tcl flow/settings.t
 	@mkdir -p $(ECO_BUILD)/logs
 	THREADS=$(THREADS) DEF=$< SPEF=$@ openroad -exit flow/extract.tcl > $(ECO_BUILD)/logs/extract_final.log 2>&1 \
 	  || { tail -20 $(ECO_BUILD)/logs/extract_final.log; exit 1; }
+
+# report the worst setup path at SS and hold path at FF through the fix's spares
+fix-paths: $(ECO_BUILD)/reports/fix_paths_SS.txt $(ECO_BUILD)/reports/fix_paths_FF.txt
+
+$(ECO_BUILD)/reports/fix_paths_%.txt: $(ECO_BUILD)/final.odb $(ECO_BUILD)/final.spef scripts/fix_paths.tcl $(FUNC_SDC)
+	THREADS=$(THREADS) BUILD_DIR=$(ECO_BUILD) KIT_CORNER=$* SDC=$(FUNC_SDC) OUT=$@ $(PNR_RUN) scripts/fix_paths.tcl \
+	  > $(ECO_BUILD)/logs/fix_paths_$*.log 2>&1 || { tail -20 $(ECO_BUILD)/logs/fix_paths_$*.log; exit 1; }
+	cat $@

@@ -16,3 +16,20 @@ schorl_ofe,setup_slack_ns,0.028985
 schorl_ofe,synth_cells,66258
 schorl_ofe,timed_endpoints,60250
 schorl_ofe,wire_length_um,536052
+schorl_ofe-eco,bench_job_end_ns,123757
+schorl_ofe-eco,bench_job_start_ns,1622
+schorl_ofe-eco,bench_job_tile_cycles,2232
+schorl_ofe-eco,bench_tile_cycles,2050
+schorl_ofe-eco,cell_area_um2,12041.2
+schorl_ofe-eco,core_area_um2,40938.2
+schorl_ofe-eco,die_area_um2,42851.6
+schorl_ofe-eco,excepted_endpoints,4300
+schorl_ofe-eco,exceptions,9
+schorl_ofe-eco,hold_slack_ns,0.01288
+schorl_ofe-eco,max_delays_ns,12.526
+schorl_ofe-eco,period_ns,0.842
+schorl_ofe-eco,power_mw,69.2283
+schorl_ofe-eco,setup_slack_ns,0.028985
+schorl_ofe-eco,synth_cells,66080
+schorl_ofe-eco,timed_endpoints,60250
+schorl_ofe-eco,wire_length_um,536480
