@@ -273,11 +273,11 @@ AXI4-Lite port. A running job goes on from the copy taken at ``START``. The job'
 they would have without it, and ``irq`` follows once ``IRQ_EN`` is written again.
 
 ``rst_n`` alone abandons the job and leaves the read-write registers unchanged. ``BUSY``, ``DONE``, ``ERROR``,
-``RD_ERR``, ``WR_ERR`` and ``CLAMP_COUNT`` clear, and ``IDLE`` rises. Because AXI4 has no abort, the memory side of the AXI4 port must be reset together with ``rst_n``, as the
-protocol's interface reset requires. If that is not possible, software first writes ``STOP``, waits for ``IDLE``, and
-only then asserts ``rst_n``. A ``START`` written while the core is in reset is lost, and ``BUSY`` stays 0. The core
-samples a ``START`` three ``clk`` edges after the ``cfg_clk`` edge that takes the write's data, and it takes one
-first sampled from the sixth ``clk`` edge after ``rst_n`` rises; one first sampled earlier, the fifth edge included,
-is lost as well.
+``RD_ERR``, ``WR_ERR`` and ``CLAMP_COUNT`` clear, and ``IDLE`` rises. Because AXI4 has no abort, the memory side of
+the AXI4 port must be reset together with ``rst_n``, as the protocol's interface reset requires. If that is not
+possible, software first writes ``STOP``, waits for ``IDLE``, and only then asserts ``rst_n``. A ``START`` written
+while the core is in reset is lost, and ``BUSY`` stays 0. The core samples a ``START`` three ``clk`` edges after the
+``cfg_clk`` edge that takes the write's data, and it takes one first sampled from the sixth ``clk`` edge after
+``rst_n`` rises; one first sampled earlier, the fifth edge included, is lost as well.
 
 Both resets together return the block to its reset state.

@@ -268,11 +268,12 @@ value.
 
 Each row is taken from the RTL's register stages, counted from the read of cycle 0, and a simulation of a patch's
 first iterations showed each stage's registers load in the cycle of its row. The ``u`` row's partial products are
-added in cycle 21, beside the ``v`` row's multiply. No cycle is spare: the write of cycle 24 falls in the cycle in which the same patch's next iteration reads its flow,
-and the read takes the written value through the bypass. Each line of the window is read through one bank pair: even lines from banks 0 and 1, odd lines
-from banks 2 and 3. Row 0 of an iteration reads both pairs, and each later row reads only the pair whose line is new,
-so that the window fill can use the idle pair. With four lanes a row takes two cycles and the loop takes 32 cycles,
-which breaks the 24-cycle budget, so ``LANES`` is 8.
+added in cycle 21, beside the ``v`` row's multiply. No cycle is spare: the write of cycle 24 falls in the cycle in
+which the same patch's next iteration reads its flow, and the read takes the written value through the bypass. Each
+line of the window is read through one bank pair: even lines from banks 0 and 1, odd lines from banks 2 and 3. Row 0
+of an iteration reads both pairs, and each later row reads only the pair whose line is new, so that the window fill
+can use the idle pair. With four lanes a row takes two cycles and the loop takes 32 cycles, which breaks the 24-cycle
+budget, so ``LANES`` is 8.
 
 Tile schedule
 -------------
@@ -743,11 +744,11 @@ configuration unit's response buffers.
 
 A later fix in the metal layers sets another release in the same way. A bit that rises takes one more OR on a spare
 near the read response buffer, fed by the existing read select. A bit that falls gives its OR back: the data net's
-loads return to the data net, the OR's inputs return to its group's ties and its output is left open, so that the
-cell is free again. Neither change touches a base layer. After release 1.3 the five groups nearest the
-configuration unit can still make nine ORs, from an ``OR2x2``, an ``AO22x1`` or an AOI or OAI with an inverter, so a
-release that raises more bits than that reaches farther groups; the next release that changes every layer should give each bit of ``MAJOR``
-and ``MINOR`` its own tie cell, so that a release change is one connection a bit.
+loads return to the data net, the OR's inputs return to its group's ties and its output is left open, so that the cell
+is free again. Neither change touches a base layer. After release 1.3 the five groups nearest the configuration unit
+can still make nine ORs, from an ``OR2x2``, an ``AO22x1`` or an AOI or OAI with an inverter, so a release that raises
+more bits than that reaches farther groups; the next release that changes every layer should give each bit of
+``MAJOR`` and ``MINOR`` its own tie cell, so that a release change is one connection a bit.
 
 Flow of a fix
 ~~~~~~~~~~~~~

@@ -20,7 +20,8 @@ script: 66,089 cells, 14,713 registers, one fewer than the base, because this sy
 synthesized netlist equal to the changed RTL. Compared register by register with release 1.2's netlist
 (``make eco-difference``), it could not decide the points that rest on the merged register, and named the points
 that differ with the other registers paired: the read response buffer's data and error registers of the ID's bits
-among them, and at least one outside the change (``u_vote.tx[6]``), which the unpaired register can make differ. The checker prints four of
+among them, and at least one outside the change (``u_vote.tx[6]``), which the unpaired register can make differ;
+the release run r22's comparison named 20 points, so the count is not stable. The checker prints four of
 them and a count, so the change's registers were taken from the RTL diff and confirmed by the proof below, not read
 from this list alone.
 

@@ -24,3 +24,4 @@ r17,final,27.8,0.0,11.5,0,0,11839.0,78175,27.9,11.5,69.5,3bf82cc
 r18,final,29.0,0.0,12.9,0,0,12041.2,80073,29.0,12.9,69.3,90397aa
 r19,final,29.0,0.0,12.9,0,0,12041.2,80073,29.0,12.9,69.3,db2dbe7
 r21,final,29.0,0.0,12.9,0,0,12041.2,80073,29.0,12.9,69.2,5a31929
+r22,final,29.0,0.0,12.9,0,0,12041.2,80073,29.0,12.9,69.2,1a823fb
