@@ -443,8 +443,10 @@ implies.
      - minor
      - The RTL keeps its behaviour and the interface (Resets) now says that a ``START`` is taken from the sixth edge.
        A trial in which the detectors followed their pulses through the reset took the ``START`` at the fifth edge,
-       but that job then wrote a wrong flow (level 4, pixel 0, 0) in the same run; its cause was not traced.
-     - Bench runs ``core_reset`` (edges 1 to 4 and 6 to 8) and ``busy`` (edge 5)
+       That trial's job wrote a wrong flow (level 4, pixel 0, 0) because the bench judged it against a case that
+       the ``busy`` scenario had overwritten while busy (R43). The job equalled the model of the registers it was
+       started with, and no allowed ``START`` reaches a wrong state on release 1.3.
+     - Bench runs ``core_reset`` (edges 1 to 4 and 6 to 8) and ``busy`` (edge 5), and run r23, which traced the trial
    * - R42
      - Found by the bench (run ``flat``): after ``cfg_rst_n`` alone the interface returned every register to its
        reset value and kept only ``BUSY``, ``DONE`` and ``ERROR``, but ``CLAMP_COUNT``, ``RD_ERR`` and ``WR_ERR`` are
@@ -452,3 +454,14 @@ implies.
      - minor
      - The interface (Resets) now names every status field and ``CLAMP_COUNT`` as kept in the core.
      - Bench runs ``flat`` (after a job, and after a read-error job) and ``sizes`` (a configuration reset in mid-job)
+   * - R43
+     - Found by tracing R41's trial (run r23): the bench's ``busy`` scenario writes ``IMG_SIZE``, ``FLOW_BASE_1`` and
+       ``SEAM_BASE`` while its first job runs, and never writes the case again before its edge sweep's ``START``. A
+       ``START`` that the interface allows at edge 6 then runs a 64 x 64 job, which the bench compares with the
+       256 x 128 case and fails (level 4, pixel 0, 0). Release 1.3 passes only because its edge-5 ``START`` is lost.
+     - minor
+     - None in this release, because the testbench is locked. The fix is one call of ``program_case`` before the
+       sweep's ``START`` in the ``busy`` scenario, a one-line change of the testbench with no RTL change. It stays
+       listed as a testbench defect.
+     - Run r23 (trial at edge 5 and release 1.3 at edge 6, with and without the case written again; cases after
+       ``cfg_rst_n`` alone, after a core reset in mid-job and back to back after ``DONE``, ``STOP`` and a read error)

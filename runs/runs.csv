@@ -25,3 +25,4 @@ r18,final,29.0,0.0,12.9,0,0,12041.2,80073,29.0,12.9,69.3,90397aa
 r19,final,29.0,0.0,12.9,0,0,12041.2,80073,29.0,12.9,69.3,db2dbe7
 r21,final,29.0,0.0,12.9,0,0,12041.2,80073,29.0,12.9,69.2,5a31929
 r22,final,29.0,0.0,12.9,0,0,12041.2,80073,29.0,12.9,69.2,1a823fb
+r23,bench,,,,,,,,,,,8076e16
