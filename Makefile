@@ -13,7 +13,13 @@ LAYOUT ?= build/eco
 PYTHON ?= python3
 PYTHON_EXE ?= python3
 FUNC_SDC := constraints/func.sdc
-FLOW_COMMON := flow/common.tcl flow/settings.tcl
+# a derivative layout names its own floorplan settings, read after the block's
+FLOW_SETTINGS ?=
+export FLOW_SETTINGS
+FLOW_COMMON := flow/common.tcl flow/settings.tcl $(FLOW_SETTINGS)
+SETTINGS_ARGS := --settings flow/settings.tcl $(if $(FLOW_SETTINGS),--settings $(FLOW_SETTINGS))
+# the specification's outline targets that the floorplan check holds a layout to
+FLOORPLAN_TARGETS ?=
 
 TOP := $(shell $(PYTHON) -c "import json; print(json.load(open('$(DESIGN)'))['top'])" 2>/dev/null)
 RTL_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(DESIGN)'))['files']))" 2>/dev/null)
@@ -24,6 +30,7 @@ include mk/timing.mk
 include mk/decap.mk
 include mk/spares.mk
 include mk/eco.mk
+include mk/compact.mk
 
 # Record a stage's inputs by content, so that a stage reruns only when one of them changes
 define stamp
@@ -86,7 +93,7 @@ $(BUILD)/eco.inputs: $(BUILD)/retap.odb $(BUILD)/retap.spef flow/eco.tcl $(FLOW_
 	$(stamp)
 
 # extract a routed layout as sign-off does, with OpenROAD, whose extractor sign-off runs
-$(BUILD)/%.spef: $(BUILD)/%.def flow/extract.tcl flow/settings.tcl
+$(BUILD)/%.spef: $(BUILD)/%.def flow/extract.tcl flow/settings.tcl $(FLOW_SETTINGS)
 	@mkdir -p $(BUILD)/logs
 	THREADS=$(THREADS) DEF=$< SPEF=$@ openroad -exit flow/extract.tcl > $(BUILD)/logs/extract_$*.log 2>&1 \
 	  || { tail -20 $(BUILD)/logs/extract_$*.log; exit 1; }
@@ -168,19 +175,19 @@ VIEW_CHECK_INPUTS := $(CHECKED_VIEWS)/schorl_ofe.lef $(CHECKED_VIEWS)/schorl_ofe
 
 check-views: $(VIEW_CHECK_INPUTS)
 	$(PYTHON) scripts/check_views.py --lef $< --liberty $(filter %.lib,$^) --rtl rtl/$(TOP).sv --sdc $(FUNC_SDC) \
-	  --settings flow/settings.tcl
+	  $(SETTINGS_ARGS)
 
 test-check-views: $(VIEW_CHECK_INPUTS)
 	$(PYTHON) tests/check_views_broken.py --views $(CHECKED_VIEWS)
 
 # run the whole sign-off and the project's own checks
 SIGNOFF_CONFIG ?= signoff/schorl_ofe_eco.toml
-SIGNOFF_OUT := build/signoff/full
+SIGNOFF_OUT ?= build/signoff/full
 SIGNOFF_JOBS ?= 4
 .PHONY: signoff check-final clock-report
 
 check-final: $(LAYOUT)/final.def
-	$(PYTHON) scripts/check_floorplan.py --def $< --settings flow/settings.tcl --final
+	$(PYTHON) scripts/check_floorplan.py --def $< $(SETTINGS_ARGS) $(FLOORPLAN_TARGETS) --final
 
 clock-report: $(LAYOUT)/final.def $(LAYOUT)/final.spef
 	THREADS=$(THREADS) BUILD_DIR=$(LAYOUT) SDC=$(FUNC_SDC) $(PNR_RUN) scripts/clock_report.tcl 2>&1 | tee $(LAYOUT)/logs/clock_report.log
@@ -231,7 +238,7 @@ early: $(BUILD)/place.def
 
 # check floorplan and scan targets
 check-floorplan: $(BUILD)/place.def
-	$(PYTHON) scripts/check_floorplan.py --def $< --settings flow/settings.tcl
+	$(PYTHON) scripts/check_floorplan.py --def $< $(SETTINGS_ARGS) $(FLOORPLAN_TARGETS)
 
 test-check-floorplan: $(BUILD)/place.def
 	$(PYTHON) tests/check_floorplan_cases.py --def $(BUILD)/place.def
@@ -284,7 +291,8 @@ equivalence: $(BUILD)/place.def
 # continuous integration: every step runs, and the last line counts them
 CI_STEPS := model reset-sim test-reset-sim window-check test-window-check test-tile-time released-views function \
   place check-floorplan test-check-floorplan scan-sim test-scan-sim port-macro test-port-macro spare-check \
-  test-spare-check equivalence early eco-synth
+  test-spare-check equivalence early eco-synth compact-place compact-check-floorplan compact-early \
+  compact-released-views
 CI_OUT := build/ci
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
@@ -349,3 +357,13 @@ ci-equivalence: equivalence
 
 ci-early: $(BUILD)/place.def
 	signoff run signoff/schorl_ofe.toml --early $< --out $(CI_OUT)/early
+
+ci-compact-place: compact-place
+
+ci-compact-check-floorplan: compact-check-floorplan
+
+ci-compact-early: compact-place
+	signoff run signoff/schorl_ofe_compact.toml --early build/compact/place.def --out $(CI_OUT)/compact_early
+
+ci-compact-released-views:
+	$(COMPACT_MAKE) check-views CHECKED_VIEWS=views/compact

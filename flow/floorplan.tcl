@@ -151,16 +151,21 @@ foreach inst [$block getInsts] {
 }
 
 # block the keep-out
-# Rows are cut under the keep-out too, so that no rail or tap lands below M5 there
+# Rows are cut under the keep-out too, so that no rail or tap lands below M5 there. Global placement spreads cells a
+# few microns into a placement blockage, so in a small core the blockage and the row cut may reach further west and
+# south than the keep-out.
 lassign $keepout keep_left keep_bottom keep_right keep_top
 set keep_box [lmap value $keepout { expr {round($value * $dbu)} }]
-odb::dbBlockage_create $block {*}$keep_box
+set margin [expr {round($keepout_place_margin * $dbu)}]
+set place_box [list [expr {[lindex $keep_box 0] - $margin}] [expr {[lindex $keep_box 1] - $margin}] \
+  [lindex $keep_box 2] [lindex $keep_box 3]]
+odb::dbBlockage_create $block {*}$place_box
 foreach layer {M1 M2 M3 M4} {
   odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] {*}$keep_box
 }
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[$box yMax] <= [lindex $keep_box 1] || [$box xMax] <= [lindex $keep_box 0]} continue
+  if {[$box yMax] <= [lindex $place_box 1] || [$box xMax] <= [lindex $place_box 0]} continue
   set name [$row getName]
   set site_obj [$row getSite]
   set orient [$row getOrient]
@@ -168,7 +173,7 @@ foreach row [$block getRows] {
   set left [$box xMin]
   set bottom [$box yMin]
   odb::dbRow_destroy $row
-  set sites [expr {([lindex $keep_box 0] - $left) / $spacing}]
+  set sites [expr {([lindex $place_box 0] - $left) / $spacing}]
   if {$sites > 0} {
     odb::dbRow_create $block $name $site_obj $left $bottom $orient HORIZONTAL $sites $spacing
   }
@@ -191,7 +196,7 @@ foreach inst $storage {
 set fence_area [expr {max($storage_area / $fence_fill, 0.02 * $core_width * $core_height)}]
 set fence_area [expr {min($fence_area, $fence_share * $core_width * $core_height)}]
 set fence_top [expr {$bank_y - $macro_halo - 1.0}]
-set fence_height [expr {min($fence_top - $core_bottom - $south_band, sqrt($fence_area))}]
+set fence_height [expr {min($fence_top - $core_bottom - $south_band, sqrt($fence_area * $fence_aspect))}]
 set fence_width [expr {$fence_area / $fence_height}]
 set fence_right [expr {min($banks_right, $core_right - $patch_width - $macro_spacing - $queue_width - $macro_halo - 1.0)}]
 set fence_left [expr {$fence_right - $fence_width}]

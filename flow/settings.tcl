@@ -19,6 +19,7 @@ set utilization_tolerance 0.03
 set aspect_ratio 1.5
 set site asap7sc7p5t
 set keepout_size 20.0
+set keepout_place_margin 0.0
 set macro_spacing 10.0
 set macro_halo 2.0
 set bank_channel 12.0
@@ -27,6 +28,7 @@ set fence_share 0.08
 set fence_members u_sched.u_patch_rf.g_entry*
 set south_band 15.0
 set fence_fill 0.45
+set fence_aspect 1.0
 set m4_track_offset 0.012
 set m4_track_pitch 0.048
 set m5_track_offset 0.012
@@ -142,3 +144,10 @@ set eco_hold_floor 11.5
 set eco_hold_guard 1.0
 set eco_hold_uncertainty 8.0
 set eco_macro_hold_guard 5.0
+
+# derivative layouts
+# A derivative of the block names a file of its own floorplan settings in FLOW_SETTINGS. Read last, its values take
+# the place of the block's above; the block itself sets none.
+if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
+  source $::env(FLOW_SETTINGS)
+}

@@ -14,7 +14,7 @@ CELL_CENSUS := $(LAYOUT)/reports/cell_census.csv
 
 # check the spare groups against their ties, placement and reach
 spare-check: $(SPARE_DEF) $(SPARE_NETLIST)
-	$(PYTHON) scripts/spare_check.py --def $(SPARE_DEF) --netlist $(SPARE_NETLIST) --settings flow/settings.tcl \
+	$(PYTHON) scripts/spare_check.py --def $(SPARE_DEF) --netlist $(SPARE_NETLIST) $(SETTINGS_ARGS) \
 	  --reach $(SPARE_REACH) $(if $(SPARE_USED),--used $(SPARE_USED))
 
 # check that the spare check catches broken layouts
@@ -31,4 +31,4 @@ cell-census: $(LAYOUT)/final.def $(DECAP_SPICE)
 spare-list: $(SPARE_LIST)
 
 $(SPARE_LIST): $(LAYOUT)/final.def scripts/spare_list.py scripts/spare_check.py
-	$(PYTHON) scripts/spare_list.py --def $< --out $@ --used $(LAYOUT)/used_spares.txt
+	$(PYTHON) scripts/spare_list.py --def $< --out $@ $(if $(SPARE_USED),--used $(SPARE_USED))

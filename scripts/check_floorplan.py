@@ -25,12 +25,14 @@ MACRO_PATHS = {
 }
 
 
-def read_settings(path):
+def read_settings(paths):
+    # later files take the place of earlier ones, as the flow reads a derivative's settings after the block's
     settings = {}
-    for line in open(path):
-        match = re.match(r"\s*set\s+(\w+)\s+(.*?)\s*$", line)
-        if match:
-            settings[match.group(1)] = match.group(2).strip("{}").split()
+    for path in [paths] if isinstance(paths, str) else paths:
+        for line in open(path):
+            match = re.match(r"\s*set\s+(\w+)\s+(.*?)\s*$", line)
+            if match:
+                settings[match.group(1)] = match.group(2).strip("{}").split()
     return settings
 
 
@@ -232,11 +234,13 @@ class Checker:
 def main():
     parser = argparse.ArgumentParser(description="Hold a placed design to the floorplan and scan targets.")
     parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", required=True, action="append", help="flow settings, later files overriding")
+    parser.add_argument("--utilization-target", type=float, default=0.54, help="the specification's starting utilization")
+    parser.add_argument("--die-max", type=float, default=42900.0, help="the specification's largest die in um2")
     parser.add_argument("--final", action="store_true", help="the routed design, held to the final utilization ceiling")
     arguments = parser.parse_args()
 
-    print(f"reading {arguments.settings} and {arguments.def_file}", flush=True)
+    print(f"reading {' and '.join(arguments.settings)} and {arguments.def_file}", flush=True)
     settings = read_settings(arguments.settings)
     platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7", "lef")
     lefs = [os.path.join(platform, name) for name in ("asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_R_1x_220121a.lef",
@@ -256,8 +260,8 @@ def main():
 
     def settings_check():
         misses = []
-        if float(settings["utilization"][0]) != 0.54:
-            misses.append("utilization is not 0.54")
+        if float(settings["utilization"][0]) != arguments.utilization_target:
+            misses.append(f"utilization is not {arguments.utilization_target}")
         if float(settings["aspect_ratio"][0]) != 1.5:
             misses.append("aspect ratio is not 1.5")
         if keep_size != 20.0:
@@ -268,7 +272,7 @@ def main():
                 misses.append(f"{key} {low}-{high} leave M1 to M7")
         if settings["supply_layers"] != ["M8", "M9"]:
             misses.append("the mesh is not on M8 and M9")
-        return not misses, "; ".join(misses) or "utilization 0.54, 1.5:1, 20 um keep-out, signals on M1 to M7"
+        return not misses, "; ".join(misses) or f"utilization {arguments.utilization_target}, 1.5:1, 20 um keep-out, signals on M1 to M7"
     check.run("settings", settings_check)
 
     def outline_check():
@@ -280,6 +284,8 @@ def main():
         if abs(die_ratio / aspect - 1) > 0.001:
             misses.append(f"die {die_width:.2f} x {die_height:.2f} um is {die_ratio:.3f}:1, not {aspect}:1 within 0.1%")
         planned = tuple(float(value) for value in settings["die_area"])
+        if die_width * die_height > arguments.die_max:
+            misses.append(f"die {die_width * die_height:.1f} um2 is over {arguments.die_max:.0f} um2")
         if any(abs(value - wanted) > 0.001 for value, wanted in zip(die, planned)):
             misses.append(f"die {die} um is not the settings' {planned} um")
         # read the core from the rows

@@ -314,7 +314,7 @@ def main():
     parser.add_argument("--liberty", nargs="+")
     parser.add_argument("--rtl", default="rtl/schorl_ofe.sv")
     parser.add_argument("--sdc", default="constraints/func.sdc")
-    parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--settings", action="append", help="flow settings, later files overriding (default: the block's)")
     parser.add_argument("--signoff", default="signoff/schorl_ofe.toml", help="sign-off configuration, for its allowed untimed ports")
     parser.add_argument("--pin-tables", action="store_true", help="print the pin tables of the integration notes instead")
     arguments = parser.parse_args()
@@ -327,7 +327,7 @@ def main():
         parser.error("the check needs the Liberty views")
     print(f"reading {arguments.lef}", flush=True)
     size, lef_pins = read_lef(arguments.lef)
-    keepout = float(read_settings(arguments.settings)["keepout_size"][0])
+    keepout = float(read_settings(arguments.settings or ["flow/settings.tcl"])["keepout_size"][0])
     clocks, uncertainty, load, budget_lines = read_budgets(arguments.sdc)
     print(f"reading {arguments.sdc}: {len(budget_lines)} port delays, clocks {clocks}, output load {load} fF", flush=True)
     libraries = []

@@ -550,7 +550,7 @@ def main():
     parser = argparse.ArgumentParser(description="check the spare-cell groups of a routed layout")
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--netlist", required=True)
-    parser.add_argument("--settings", default=os.path.join(ROOT, "flow", "settings.tcl"))
+    parser.add_argument("--settings", action="append", help="flow settings, later files overriding (default: the block's)")
     parser.add_argument("--reach", type=float, help="um from a functional cell to a whole group (default: the settings' spare_reach, else 20)")
     parser.add_argument("--lef", nargs="+", help="cell LEFs (default: the kit's L, R and SL libraries)")
     parser.add_argument("--used", help="list of the spares that a fix in the metal layers uses, one name a line")
@@ -560,8 +560,11 @@ def main():
     details = []
 
     try:
-        say(f"reading {args.settings}")
-        settings = read_settings(args.settings)
+        paths = args.settings or [os.path.join(ROOT, "flow", "settings.tcl")]
+        settings = {}
+        for path in paths:
+            say(f"reading {path}")
+            settings.update(read_settings(path))
         reach = args.reach if args.reach is not None else float(settings.get("spare_reach", 20.0))
         masters = read_lefs(args.lef or default_lefs())
 

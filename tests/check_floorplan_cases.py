@@ -14,15 +14,15 @@ SETTINGS = os.path.join(ROOT, "flow", "settings.tcl")
 BREACH = os.path.join(ROOT, "tests", "cases", "keepout_breach.def")
 
 
-def run(def_file, settings):
-    result = subprocess.run([sys.executable, CHECKER, "--def", def_file, "--settings", settings],
+def run(def_file, settings, extra=()):
+    result = subprocess.run([sys.executable, CHECKER, "--def", def_file, "--settings", settings, *extra],
                             capture_output=True, text=True)
     return result.returncode, result.stdout + result.stderr
 
 
-def expect_failure(title, def_file, settings, lines):
+def expect_failure(title, def_file, settings, lines, extra=()):
     print(f"case: {title}", flush=True)
-    code, output = run(def_file, settings)
+    code, output = run(def_file, settings, extra)
     missing = [line for line in lines if not re.search(line, output, re.M)]
     if code == 0 or missing:
         print(output)
@@ -89,6 +89,15 @@ def main():
             text = re.sub(r"^DIEAREA .*$", f"DIEAREA {die} ;", text, flags=re.M)
             open(def_file, "w").write(text)
             results.append(expect_failure(title, def_file, SETTINGS, [line]))
+
+    # hold the block's die to the compact derivative's largest die
+    with tempfile.TemporaryDirectory() as folder:
+        def_file = os.path.join(folder, "block_die.def")
+        text = open(BREACH).read()
+        text = re.sub(r"^DIEAREA .*$", "DIEAREA ( 0 0 ) ( 253530 169020 ) ;", text, flags=re.M)
+        open(def_file, "w").write(text)
+        results.append(expect_failure("block's die against the derivative's 35,600 um2", def_file, SETTINGS,
+                                      [r"^FAIL outline: .*die 42851.\d um2 is over 35600 um2"], ["--die-max", "35600"]))
 
     # clock a spare flop, whose clock a tie cell held, from the clock port: it is then a register on no chain
     if args.def_file:
