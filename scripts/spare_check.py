@@ -611,7 +611,10 @@ def main():
     if "keepout_size" in settings:
         size = float(settings["keepout_size"])
         corner = (layout.die[2] - size, layout.die[3] - size, layout.die[2], layout.die[3])
-        if not any(all(abs(a - b) < 0.01 for a, b in zip(box, corner)) for box in keepouts):
+        # a derivative's blockage may reach beyond the keep-out
+        covering = [box for box in keepouts if box[0] <= corner[0] + 0.01 and box[1] <= corner[1] + 0.01
+                    and box[2] >= corner[2] - 0.01 and box[3] >= corner[3] - 0.01]
+        if not covering:
             faults.append(f"no placement blockage covers the {size:g} um keep-out {fmt_box(corner)}")
 
     # gather the groups

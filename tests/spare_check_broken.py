@@ -249,6 +249,21 @@ def main():
     results.append(expect_failure(work, "reach of 1 um", args.layout, args.netlist,
                                   r"^\s+\d+ functional cells are farther than 1 um from a whole group", ("--reach", "1")))
 
+    # stop the keep-out's placement blockage 1 um short of the die's east edge
+    work = folder("keepout_uncovered")
+    body = open(args.layout).read()
+    body, count = re.subn(r"^(\s*- PLACEMENT RECT \( -?\d+ -?\d+ \) \( )(\d+)( -?\d+ \))",
+                          lambda match: f"{match.group(1)}{int(match.group(2)) - int(layout.dbu)}{match.group(3)}", body,
+                          count=1, flags=re.M)
+    if count:
+        broken_def = os.path.join(work, "layout.def")
+        open(broken_def, "w").write(body)
+        results.append(expect_failure(work, "keep-out blockage 1 um short of the east edge", broken_def, args.netlist,
+                                      r"^\s+no placement blockage covers the 20 um keep-out"))
+    else:
+        print("case: keep-out blockage not built, the layout has no placement blockage")
+        results.append(False)
+
     caught = sum(results)
     if not clean:
         print(output)
