@@ -98,13 +98,13 @@ $(BUILD)/%.spef: $(BUILD)/%.def flow/extract.tcl flow/settings.tcl $(FLOW_SETTIN
 	THREADS=$(THREADS) DEF=$< SPEF=$@ openroad -exit flow/extract.tcl > $(BUILD)/logs/extract_$*.log 2>&1 \
 	  || { tail -20 $(BUILD)/logs/extract_$*.log; exit 1; }
 
-$(BUILD)/final.inputs: $(BUILD)/eco.odb flow/finish.tcl $(FLOW_COMMON) tools/tools.mk FORCE
+$(BUILD)/final.inputs: $(BUILD)/eco.odb $(BUILD)/eco.spef flow/finish.tcl $(FLOW_COMMON) $(FUNC_SDC) tools/tools.mk FORCE
 	$(stamp)
 
 $(BUILD)/final.odb $(BUILD)/final.def: $(BUILD)/final.inputs
 	@mkdir -p $(BUILD)/logs
 	@echo "stage finish in $(BUILD)"
-	THREADS=$(THREADS) BUILD_DIR=$(BUILD) $(PNR_RUN) flow/finish.tcl 2>&1 | tee $(BUILD)/logs/finish.log
+	THREADS=$(THREADS) BUILD_DIR=$(BUILD) SDC=$(FUNC_SDC) $(PNR_RUN) flow/finish.tcl 2>&1 | tee $(BUILD)/logs/finish.log
 
 $(BUILD)/%.odb $(BUILD)/%.def: $(BUILD)/%.inputs
 	@mkdir -p $(BUILD)/logs

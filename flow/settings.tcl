@@ -122,6 +122,7 @@ set macro_retap_gain 2
 set clock_wire_delay 0.3
 set port_register_window 30
 set macro_clock_window 10
+set macro_clock_guard 2
 
 # routing
 set route_congestion_iterations 100
