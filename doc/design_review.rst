@@ -465,3 +465,78 @@ implies.
        listed as a testbench defect.
      - Run r23 (trial at edge 5 and release 1.3 at edge 6, with and without the case written again; cases after
        ``cfg_rst_n`` alone, after a core reset in mid-job and back to back after ``DONE``, ``STOP`` and a read error)
+
+Compact derivative floorplan
+----------------------------
+
+The compact derivative's floorplan plan (see the compact derivative's description) was reviewed before routing
+against the requirements, the plan, the macro views and a placed database of the plan. The reviewer recomputed the
+outline, core, utilization, keep-out, macro places, pin places, channel tracks, fence and supply points and found
+them right except where a row below says otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 35 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R44
+     - The decoupling estimate took the core less cells and macros (about 10,600 um2) and the block's 77% of it, so
+       8,200 um2 and 40% less than the block. Decoupling cells go only on row sites, and the block's decoupling cells
+       filled 94% of its free row sites (13,754 of 14,631 um2). The compact rows hold 19,706 um2, which leaves about
+       7,500 um2 free after routing, so about 6,900 um2 of decoupling cells, 50% less than the block.
+     - minor
+     - The estimate counts free row sites. The figure of the routed layout replaces it.
+     - Cell census of the derivative's sign-off run
+   * - R45
+     - The placement blockage reached 6 um beyond the keep-out, but the rows under that margin stayed. Their 100 tap
+       and row-end cells lay under the blockage, so detailed placement's check stopped the clock stage (DPL-0033),
+       and filling leaves those 241 um2 of rows empty, with gaps beside the row ends.
+     - minor
+     - The rows are cut under the whole blockage, keep-out and margin, so no fixed cell lies under it and no row is
+       left unfilled. M1 to M4 are still blocked over the keep-out alone.
+     - Floorplan check (keep-out) at placement and on the routed layout, and the sign-off's DRC and placement items
+   * - R46
+     - Nets that leave the register-file fence eastward rise from 852 in the block to 1,127 across its 36.7 um east
+       edge, because the east strip is 23 um narrower. The global router's estimate at placement had 118 of its 138
+       tracks over the reduced capacity at that edge.
+     - minor
+     - A taller fence (28.3 x 47.6 um, the most that the south band allows) was placed and lost the spare reach
+       (a cell 19.07 um from a group, over the 19 um placement bound). The square fence stays. With the rows under
+       the keep-out's margin cut, the estimate fell to 56 edges over the reduced capacity, all within the raw
+       capacity.
+     - Global route of the routed run (overflow 0 before detailed routing) and the sign-off's routing item
+   * - R47
+     - The plan's channel figures came from a placement with no run record, and a placement of the same plan gave
+       other counts (600 nets leaving the bank pair 0 and 1 channel, 117% of its mouth tracks). At 42.75 mouth tracks
+       per micron, a channel that carries all its nets through its mouth would need 14 um and 25.7 um, not 12 and
+       22 um.
+     - minor
+     - None to the widths. Every macro leaves M5 to M7 free, so a channel's nets also climb over the neighbouring
+       macros, which gives 902 tracks for a bank channel and 1,329 for the template channel. Widening the three
+       channels by 8 um would narrow the east strip that R46 already finds crowded. The figures quoted are those of
+       the routed run, with its thread count.
+     - Channel report and global route of the routed run
+   * - R48
+     - VDD has four columns of bumps against five for VSS, because the 54 um bump pitch on a 226 um core leaves room
+       for only four on the rail whose straps start further east. The last VDD column is 38.6 um from the core's east
+       edge (7.3 um in the block), and VDD's M7 to M9 straps end 11.6 um from it, at 21% more power density.
+     - minor
+     - None in the plan. The worst drops of the block were local, at a rail end beside a strong clock buffer, not at
+       the grid's edge. If VDD reads over 2.5% at sign-off, the bump columns move one strap east.
+     - The sign-off's IR item on the routed derivative
+   * - R49
+     - The spare rule's dense-window threshold (a cell share of 0.55) picks 45 of 54 windows in the compact core
+       (23 in the block), and windows that overlap several obstacles read shares over 1.
+     - note
+     - None. The rule's purpose, every cell within about 20 um of a whole group, still holds (18.6 um at placement).
+     - Spare check of the routed derivative
+   * - R50
+     - The compact core is 66.0% used at placement. The block grew by 855 um2 from placement to the routed layout,
+       which would give the compact 68.5%, 1.5 points under the floorplan check's final ceiling of 70%.
+     - note
+     - None. Growth above 1,350 um2 fails the final floorplan check, which then stops the release.
+     - Floorplan check of the routed derivative

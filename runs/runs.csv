@@ -26,3 +26,8 @@ r19,final,29.0,0.0,12.9,0,0,12041.2,80073,29.0,12.9,69.3,db2dbe7
 r21,final,29.0,0.0,12.9,0,0,12041.2,80073,29.0,12.9,69.2,5a31929
 r22,final,29.0,0.0,12.9,0,0,12041.2,80073,29.0,12.9,69.2,1a823fb
 r23,bench,,,,,,,,,,,8076e16
+r24,place,16.5,0.0,,33,,,,,,,uncommitted
+r25,place,17.6,0.0,,133,,,,,,,uncommitted
+r26,place,,,,,,,,,,,uncommitted
+r27,final,28.9,0.0,12.5,0,0,12087.2,79439,34.0,12.1,69.8,a618eeb
+r28,final,28.9,0.0,12.5,0,0,12087.2,79439,34.0,12.1,69.8,1e6671f

@@ -33,3 +33,20 @@ schorl_ofe-eco,setup_slack_ns,0.028985
 schorl_ofe-eco,synth_cells,66080
 schorl_ofe-eco,timed_endpoints,60250
 schorl_ofe-eco,wire_length_um,536480
+schorl_ofe_compact,bench_job_end_ns,123757
+schorl_ofe_compact,bench_job_start_ns,1622
+schorl_ofe_compact,bench_job_tile_cycles,2232
+schorl_ofe_compact,bench_tile_cycles,2050
+schorl_ofe_compact,cell_area_um2,12087.2
+schorl_ofe_compact,core_area_um2,33787.4
+schorl_ofe_compact,die_area_um2,35527.8
+schorl_ofe_compact,excepted_endpoints,4318
+schorl_ofe_compact,exceptions,9
+schorl_ofe_compact,hold_slack_ns,0.012124
+schorl_ofe_compact,max_delays_ns,12.526
+schorl_ofe_compact,period_ns,0.842
+schorl_ofe_compact,power_mw,69.775
+schorl_ofe_compact,setup_slack_ns,0.033962
+schorl_ofe_compact,synth_cells,66080
+schorl_ofe_compact,timed_endpoints,60247
+schorl_ofe_compact,wire_length_um,537719
