@@ -197,7 +197,8 @@ column of feeds fewer than in the block.
 With that feed the drop was 1.86% on VDD and 1.69% on VSS (run r28; release 1.3: 1.47% and 1.83%), under the block's
 own limit of 3%. The worst nodes are root clock buffers at row ends in the channel between the template buffers and
 bank 0. The derivative drew 69.8 mW on the workload at the typical corner (release 1.3: 69.2 mW), with the same macro
-power; the same power in a 17% smaller core raises the density by 21%, most under the target banks.
+power. Its mean power density is 22% higher than release 1.3's, and the standard cells' is highest south of the
+template buffers and under the lanes.
 
 Spare cells and decoupling
 --------------------------

@@ -71,9 +71,12 @@ The worst VDD node is the root clock buffer ``clkbuf_0__016083_`` (``BUFx16f``, 
 the last sites of a row at the east side of the channel between the template buffers and bank 0, 13.0 mV (1.86%).
 The worst VSS node is the root clock buffer ``clkbuf_0__016087_`` (``BUFx16f``, 28.4 uW) at the west end of a row in
 the same channel at (77.17, 72.90) um, 11.8 mV (1.69%). Both are the case that run r20 traced in release 1.2: a
-strong buffer at a row's end, far along its rail from the via stacks. In 20 x 20 um bins, the standard cells draw
-most (2.4 to 2.6 mW a bin, with the macros left out) under the target banks at y = 60 to 80 um, where the lanes sit in
-65.6 um of height instead of the block's 80.7 um; the worst nodes are not there.
+strong buffer at a row's end, far along its rail from the via stacks. The standard cells draw 14.9 mW of the
+instances' power in a core 17% smaller than the block's. In 20 x 20 um bins without the macros they draw at most
+0.57 mW (x = 60 to 80 um, y = 20 to 40 um) and 0.44 to 0.46 mW under the lanes (x = 80 to 140 um, y = 40 to 80 um),
+where the logic under the banks has 65.6 um of height instead of the block's 80.7 um. The worst nodes are not in the
+densest bins. The bins were summed from sign-off's power per instance and the routed DEF by a short script that is not
+kept in the repository.
 
 Not run
 -------
