@@ -31,3 +31,4 @@ r25,place,17.6,0.0,,133,,,,,,,uncommitted
 r26,place,,,,,,,,,,,uncommitted
 r27,final,28.9,0.0,12.5,0,0,12087.2,79439,34.0,12.1,69.8,a618eeb
 r28,final,28.9,0.0,12.5,0,0,12087.2,79439,34.0,12.1,69.8,1e6671f
+r29,final,28.9,0.0,12.5,0,0,12087.2,79439,34.0,12.1,69.8,0e96c99
