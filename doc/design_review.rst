@@ -470,9 +470,9 @@ Compact derivative floorplan
 ----------------------------
 
 The compact derivative's floorplan plan (see the compact derivative's description) was reviewed before routing
-against the requirements, the plan, the macro views and a placed database of the plan. The reviewer recomputed the
-outline, core, utilization, keep-out, macro places, pin places, channel tracks, fence and supply points and found
-them right except where a row below says otherwise.
+against the requirements, the plan, the macro views and a placed database of the plan. The outline, core,
+utilization, keep-out, macro places, pin places, channel tracks, fence and supply points were recomputed in the review
+and found right except where a row below says otherwise.
 
 .. list-table::
    :header-rows: 1
