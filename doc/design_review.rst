@@ -540,3 +540,109 @@ and found right except where a row below says otherwise.
      - note
      - None. Growth above 1,350 um2 fails the final floorplan check, which then stops the release.
      - Floorplan check of the routed derivative
+
+Edge detectors of release 1.4
+-----------------------------
+
+Release 1.4 removes the reset of the sequencer's edge detectors, so that a ``START`` first sampled at the first
+``clk`` edge after the core leaves reset is taken, and ``ID`` reads 0x00FE0104. The changed specification (interface,
+Registers and Resets; specification, Clocks and Clock gating) was reviewed as the plan was, from the requirements and
+the changed documents alone. Edges are counted as in the interface description (Resets).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 35 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R51
+     - Found by the release 1.4 specification review: both pins are pulled low together at power-up, their fall lies
+       in the setup window of an edge that ``clk`` and ``cfg_clk`` share, and ``rst_n`` is held for its shortest pulse
+       of 842 ps. The configuration reset then asserts at the fourth ``clk`` edge after ``rst_n`` rises, where the
+       core leaves reset, instead of before it. A pulse flop of the configuration unit that has not been reset can
+       rise there, and the core takes a false ``START`` at its first working edge, with registers that were never
+       reset. The interface said that pulling both pins low together meets the reset order.
+     - major
+     - The interface description (Resets) requires ``rst_n`` to stay low until at least three ``cfg_clk`` periods
+       (5,052 ps) after ``cfg_rst_n`` falls, at power-up and whenever both are asserted, and says why pulling both
+       pins low together is not enough. With one edge lost to the setup window, the configuration reset then asserts,
+       and the pulses are known low, before the core leaves reset. The integration notes of the block and of the
+       compact derivative give the rule.
+     - The reset simulation of the RTL (``make reset-sim``, four-state), which holds both pins low in the documented
+       order, and the rule in the integration notes. The corner in which the pins fall in one edge's setup window is
+       not simulated, and no test covers it.
+   * - R52
+     - Found by the release 1.4 specification review: a four-state power-up that meets the reset order with no slack.
+       A pulse flop loaded at the second ``cfg_clk`` edge after ``cfg_rst_n`` falls is still unknown, because the
+       registers take their reset values only at the third, and the core samples it unknown at the fourth and fifth
+       ``clk`` edges after ``rst_n`` rises. The ``START`` edge is unknown, and ``BUSY`` and ``IDLE`` go unknown in a
+       four-state simulation of the netlist. The documents said that the configuration unit's flops are unknown only
+       until its reset asserts, that it sends no pulse once its reset has asserted, that every pulse is low while the
+       configuration reset holds and that the detectors are known one edge after both resets.
+     - major
+     - The specification (Clocks) and the interface description (Resets) say that the pulses, like the configuration
+       unit's other registers with a reset, are known from the third ``cfg_clk`` edge after ``cfg_rst_n`` falls, when
+       its registers take their reset values, and the detectors one ``clk`` edge later. The hold of R51 puts that
+       edge before the core leaves reset.
+     - The reset simulation of the RTL (``make reset-sim``, four-state), which holds both pins low in the documented
+       order, and the rule in the integration notes. The corner in which the pins fall in one edge's setup window is
+       not simulated, and no test covers it.
+   * - R53
+     - Found by the release 1.4 specification review: the port takes a ``START`` just before ``rst_n`` falls while no
+       job runs. The core's first sample falls at the first or second ``clk`` edge after the fall, where its logic
+       still runs, so ``BUSY`` rises, and the reset clears it at the third edge. A ``STATUS`` read in that
+       ``cfg_clk`` cycle can show ``BUSY`` at 1, while the interface said that a first sample during the core reset is
+       lost and ``BUSY`` stays 0.
+     - minor
+     - The table of first samples in the interface description (Resets) has a row for the first and second edges
+       after ``rst_n`` falls (acted on and then cleared at the third edge, so that ``BUSY`` can read 1 for one
+       ``cfg_clk`` cycle and ends 0) and one from the third edge after the fall to the fourth after the rise (lost).
+     - Bench run ``TBD`` (release 1.4 bench)
+   * - R54
+     - Found by the release 1.4 specification review: two ``START`` writes in consecutive ``cfg_clk`` cycles make one
+       pulse two periods long, because the pulse stays high, and the core takes it at most once, by its first sample.
+       The interface described every pulse as one period long and gave no write rate for the port.
+     - minor
+     - The interface description (Job, Requests that meet) gives the port's rate of up to one write a ``cfg_clk``
+       cycle and the outcome of two writes of one command in consecutive cycles, one pulse acted on once at its first
+       sample. Its Resets section has the core sample a pulse at every ``clk`` edge while the pulse is high.
+     - Bench run ``TBD`` (release 1.4 bench)
+   * - R55
+     - Found by the release 1.4 specification review: a ``START``, ``STOP`` or W1C write in flight when ``cfg_rst_n``
+       falls reaches the core, and its response is lost only if it had not yet been given, while the interface said
+       that such a write can reach the core and that its response is lost.
+     - minor
+     - The interface description (Resets) says that an accepted command write reaches the core and that its response
+       is lost unless the SoC took it before the pin fell. It also names the one exception that the configuration
+       unit's RTL has. A write that the port still holds because two earlier write responses wait for ``bready`` can
+       be dropped by the reset.
+     - Bench run ``TBD`` (release 1.4 bench)
+   * - R56
+     - Found by the release 1.4 specification review: the clock gating table gives the job copy's enable as a
+       ``START`` taken in the idle state, but in release 1.4 a ``START`` edge during the core reset, where the
+       sequencer is idle, opens the gate as well.
+     - minor
+     - The table (specification, Clock gating) gives the enable as a ``START`` edge in the idle state, the core reset
+       included.
+     - Bench run ``TBD`` (release 1.4 bench)
+   * - R57
+     - Found by the release 1.4 specification review: after scan test the configuration unit's flops hold shifted
+       data, as at power-up, and can send a false pulse, but the reset order was required at power-up only.
+     - minor
+     - The interface description (Resets) says "at power-up and after scan test" and requires both resets, with the
+       hold of R51, before functional use. The integration notes of the block and of the compact derivative give the
+       rule.
+     - The reset simulation of the RTL (``make reset-sim``, four-state), which holds both pins low in the documented
+       order, and the rule in the integration notes. The corner in which the pins fall in one edge's setup window is
+       not simulated, and no test covers it.
+   * - R58
+     - Found by the release 1.4 specification review: a ``START`` that the port takes at or before the first ``clk``
+       edge after ``rst_n`` rises is lost, and one taken later is taken. The configuration unit is not in reset, so it
+       takes the write and answers OKAY while the core drops the ``START``, and the interface gave the outcome only by
+       the core's first sample.
+     - minor
+     - The interface description (Resets) states this reading, counted at the port.
+     - Bench run ``TBD`` (release 1.4 bench)

@@ -213,6 +213,12 @@ port that it resets low as soon as it falls, as the AXI reset rules require: the
 reset two edges after the pin falls, although the port closes at once. Assert ``rst_n`` only together with a reset of
 the memory side of the AXI4 port, or after ``STOP`` and ``IDLE``, because AXI4 has no abort.
 
+Before functional use, at power-up and after scan test with ``test_mode`` back at 0, assert both resets, and hold
+``rst_n`` low until at least three ``cfg_clk`` periods (5,052 ps) after ``cfg_rst_n`` falls, with both clocks running.
+Keep the same order whenever you assert both. Until the configuration unit's registers take their reset values, its
+command pulses can be high or unknown, and the core must still be in reset then, or it can take a false ``START``.
+Pulling both pins low together is not enough when ``rst_n`` is held for only its shortest pulse.
+
 In scan test, set ``test_mode`` to 1, which bypasses the reset synchronizers, and shift at up to 100 MHz on both
 clock pins with ``scan_en`` at 1. The four reset-synchronizer flops and the 150 spare flops (Spare cells) are not on
 the chains. A full load takes 934 shift cycles, 9.34 us at 100 MHz.

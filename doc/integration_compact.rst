@@ -180,6 +180,10 @@ Chains   Clock   Flops on each
 15       cfg_clk 704
 ======== ======= ===========================================
 
+At power-up, after scan test with ``test_mode`` back at 0, and whenever you assert both resets, hold ``rst_n`` low
+until at least three ``cfg_clk`` periods (5,052 ps) after ``cfg_rst_n`` falls, with both clocks running, so that the
+configuration unit's command pulses are known and low before the core leaves reset.
+
 Power
 -----
 

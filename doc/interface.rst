@@ -140,9 +140,10 @@ A write to a read-only register gets OKAY and changes nothing.
    * - 0x01C
      - ``ID``
      - RO
-     - 0x00FE0103
+     - 0x00FE0104
      - bits 31:16 ``BLOCK`` (0x00FE, this block), bits 15:8 ``MAJOR`` and bits 7:0 ``MINOR`` (the hardware
-       release, 1.3); the same value in every cycle and through every reset
+       release, 1.4); the same value in every cycle and through every reset. Release 1.3 reads 0x00FE0103.
+       Releases 1.0 to 1.2 have no ``ID`` and answer SLVERR at 0x01C.
    * - 0x040 + 0x20 (l - 1)
      - ``REF_BASE_l``
      - RW
@@ -223,8 +224,13 @@ Requests that meet
   ``BUSY`` falls and ``IDLE`` rises. A second error during the drain changes nothing more.
 - ``DONE`` or ``ERROR`` being cleared by a W1C write in the same cycle as the core sets it: the new event wins, and
   the bit stays set.
+- ``START`` and ``STOP`` in one write while no job runs: the job starts, and the ``STOP`` has no effect.
 - ``START`` and a W1C write in one write: the write clears the bits first, and then the job starts (which clears them
   anyway).
+- Two writes of the same command (``START``, ``STOP``, or a W1C of the same ``STATUS`` bit) in consecutive ``cfg_clk``
+  cycles, which is possible because the port takes up to one write a cycle: they make one pulse two periods long, and
+  the core acts on it once, at its first sample (Resets). Two ``START`` writes start one job, and a ``DONE`` or
+  ``ERROR`` that the core sets after the first sample stays set.
 - The seam buffer entry of a tile column is written by a tile and read by the tile below it. The engine issues the
   read only after the write's response has arrived.
 
@@ -270,14 +276,66 @@ may or may not reset the domain.
 ``cfg_rst_n`` alone returns every read-write register to its reset value and drops a transfer in progress on the
 AXI4-Lite port. A running job goes on from the copy taken at ``START``. The job's status is kept in the core, so
 ``BUSY``, ``DONE``, ``ERROR``, ``IDLE``, ``RD_ERR``, ``WR_ERR`` and ``CLAMP_COUNT`` read the same after the reset as
-they would have without it, and ``irq`` follows once ``IRQ_EN`` is written again.
+they would have without it, and ``irq`` follows once ``IRQ_EN`` is written again. A ``START``, ``STOP`` or W1C write
+that the port accepted before the pin fell reaches the core. The exception is a write that the port still holds
+because two earlier write responses are waiting for ``bready``, which the reset can drop. The response of an accepted
+write is lost unless the SoC took it before the pin fell. Since the core is not in reset, it takes the first ``START``
+that the port accepts after the reset as at any other time. The registers then hold their reset values, and an
+``IMG_SIZE`` of 0 is not a supported size, so you must write the job registers again before that ``START``.
 
 ``rst_n`` alone abandons the job and leaves the read-write registers unchanged. ``BUSY``, ``DONE``, ``ERROR``,
 ``RD_ERR``, ``WR_ERR`` and ``CLAMP_COUNT`` clear, and ``IDLE`` rises. Because AXI4 has no abort, the memory side of
 the AXI4 port must be reset together with ``rst_n``, as the protocol's interface reset requires. If that is not
-possible, software first writes ``STOP``, waits for ``IDLE``, and only then asserts ``rst_n``. A ``START`` written
-while the core is in reset is lost, and ``BUSY`` stays 0. The core samples a ``START`` three ``clk`` edges after the
-``cfg_clk`` edge that takes the write's data, and it takes one first sampled from the sixth ``clk`` edge after
-``rst_n`` rises; one first sampled earlier, the fifth edge included, is lost as well.
+possible, software first writes ``STOP``, waits for ``IDLE``, and only then asserts ``rst_n``.
 
-Both resets together return the block to its reset state.
+A ``START``, a ``STOP`` or a W1C write of ``DONE`` or ``ERROR`` reaches the core as a pulse one ``cfg_clk`` period
+long, or longer when writes of the same command follow each other (Requests that meet). The core samples the pulse
+at every ``clk`` edge while it is high, two edges for a single write, the first of them three ``clk`` edges after the
+``cfg_clk`` edge at which the port has taken both the write's address and its data, and it acts on the first sample
+only. The table gives the outcome by the edge of that first sample, counted from the fall or the rise of ``rst_n`` as
+in the table above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - First sample
+     - Outcome
+   * - First or second edge after ``rst_n`` falls
+     - Acted on by the core's logic, which runs until its reset asserts, and then cleared by the reset at the third
+       edge. After a ``START``, ``BUSY`` can read 1 for one ``cfg_clk`` cycle, and it ends 0.
+   * - From the third edge after ``rst_n`` falls to the fourth edge after it rises
+     - Lost. ``BUSY`` stays 0 after a ``START``.
+   * - Fifth edge after ``rst_n`` rises (the first after the core leaves reset) or later
+     - Taken. A ``START`` starts the job.
+
+A pulse first sampled at the fourth edge after ``rst_n`` rises is lost although its second sample falls at the fifth,
+because the core has already seen it high. A ``STOP`` or a W1C write taken at the fifth edge changes nothing, because
+after a core reset no job runs and ``DONE`` and ``ERROR`` are already 0.
+
+Counted at the port, a ``START`` that the port takes while ``rst_n`` is low, or at the first ``clk`` edge after it
+rises, is lost, and one that the port takes later is taken. The configuration unit is not in reset, so it takes the
+write and answers OKAY, although the core drops the ``START``.
+
+Releases 1.0 to 1.3 also lose a pulse first sampled at the fifth edge, although the port answers the write with
+OKAY. A ``START`` there leaves ``BUSY`` at 0, and the first pulse that those releases take is one first sampled at
+the sixth edge.
+
+Both resets together return the block to its reset state. From the third ``cfg_clk`` edge after ``cfg_rst_n`` falls,
+when the configuration unit's registers take their reset values, every pulse is low until the port takes a command
+write again. When both pins rise together, the AXI4-Lite port opens after the core has left reset, so the first
+``START`` that the port accepts is taken. If ``rst_n`` rises later than ``cfg_rst_n``, a ``START`` written in between
+meets the core reset as under ``rst_n`` alone.
+
+At power-up the configuration unit's registers hold no known value, and after scan test they hold shifted data, until
+they take their reset values at the third ``cfg_clk`` edge after ``cfg_rst_n`` falls. Until then a pulse can be high
+or unknown, and one that the core first samples after it has left reset is a false command, which can start a job with
+registers that were never reset. You must therefore assert both resets before functional use, at power-up and after
+scan test with ``test_mode`` back at 0, and hold ``rst_n`` low, with both clocks running, until at least three
+``cfg_clk`` periods (5,052 ps) after ``cfg_rst_n`` falls. The same rule holds whenever both pins are asserted.
+
+A fall within an edge's setup window delays the reset values to the fourth ``cfg_clk`` edge, which still comes no
+later than about three periods after the fall, and the core leaves reset three ``clk`` edges after the first edge that
+follows the rise of ``rst_n``. The pulses are therefore known and low, and the core has sampled them, about two
+``clk`` periods before it leaves reset. Pulling both pins low together is not enough on its own. If they fall within
+the setup window of an edge that both clocks share and ``rst_n`` is held for only one ``clk`` period, the
+configuration reset asserts at the same edge at which the core leaves reset.

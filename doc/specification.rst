@@ -412,9 +412,18 @@ differ by up to 30 ps either way, and every path between the domains is timed wi
 uncertainty (55 ps and 38 ps in place of 25 ps and 8 ps). The SoC must keep its pin-to-pin skew within that bound.
 Both trees are built to the same insertion delay. The configuration unit sends START, STOP and
 the status clears as pulses one ``cfg_clk`` cycle long, whose rising edge the core detects, and the core returns its
-status as levels. The core's edge detectors start high after a core reset, so that a pulse already high when the reset
-ends is lost; a pulse first sampled on the first edge after the reset is lost with it (interface description,
-Resets).
+status as levels. The sequencer's four edge detectors (``start_seen``, ``stop_seen``, ``clear_done_seen`` and
+``clear_err_seen``) have no reset and follow their pulses at every ``clk`` edge, the core reset included. A pulse
+first sampled on the first edge after the core reset is therefore taken, and one already high when the reset ends
+has been seen and is lost (interface description, Resets). The sequencer is idle in reset, so a START edge during the
+core reset still opens the clock gate of the job copy, which then takes the configuration registers. This has no
+visible effect, because the next START that is taken copies them again. The configuration unit's pulses, like its
+other registers with a reset, are known from the third ``cfg_clk`` edge after ``cfg_rst_n`` falls, when its registers
+take their reset values, and the detectors are known one ``clk`` edge later. Before that, at power-up and after scan
+test, a pulse can be high or unknown, and the core would take it as a false command once it has left reset. The SoC
+must therefore hold ``rst_n`` low long enough after ``cfg_rst_n`` falls that the pulses are known first (interface
+description, Resets). In releases 1.0 to 1.3 the detectors were reset high, so a pulse first sampled on the first edge
+after the core reset was lost as well.
 
 Port budgets count from the mean clock arrival at the registers, so the insertion delay is not charged to them. The
 port registers are kept within 30 ps of that mean, and the hand-off Liberty and the integration notes give the
@@ -481,7 +490,7 @@ because each of them must also change on edges on which no new value is written.
      - The output word is replaced (or cleared at reset), and a word is accepted
    * - Sequencer
      - Job copy (image size, address high byte, ID, bases and strides of the four levels, seam base)
-     - START is taken in the idle state
+     - A START edge in the idle state, the core reset included
    * - Sequencer
      - Level bases, strides and sizes, and the top-level flag
      - The level is sized
@@ -719,7 +728,8 @@ Identification register
 
 ``ID`` at offset 0x01C reads a fixed value that tells software which block and which hardware release it drives:
 the block code 0x00FE in bits 31:16, the major release in bits 15:8 and the minor release in bits 7:0, so release
-1.3 reads 0x00FE0103. The register is read-only and holds no state: it is the same constant in every cycle, through
+1.4 reads 0x00FE0104. Release 1.3, which added the register, reads 0x00FE0103. The register is read-only and holds
+no state: it is the same constant in every cycle, through
 every reset, and it needs no flop. A write to it gets OKAY and changes nothing, as a write to the other read-only
 register, ``CLAMP_COUNT``, does. The offsets beside it keep their responses: 0x018 is ``CLAMP_COUNT``, and 0x020 to
 0x03C stay unlisted and answer SLVERR. The interface description (Registers) gives the field table.
