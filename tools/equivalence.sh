@@ -1,7 +1,9 @@
 #!/bin/bash
 # Equivalence of a netlist with the RTL
-# Usage: equivalence.sh TOP BUILD [NETLIST [difference]]. NETLIST defaults to BUILD/place.v. With "difference" the
-# netlist is expected to differ from BUILD's synthesized RTL, and the differing compare points are listed.
+# Usage: equivalence.sh TOP BUILD [NETLIST [difference | by-name | by-name-difference]]. NETLIST defaults to
+# BUILD/place.v. With "difference" the netlist is expected to differ from BUILD's synthesized RTL, and the differing
+# compare points are listed. The by-name purposes are for a BUILD synthesized with the netlist's registers: they prove
+# the netlist with registers paired by name, or list every compare point that differs.
 set -euo pipefail
 
 top=$1
@@ -9,6 +11,10 @@ build=$2
 netlist=${3:-$2/place.v}
 purpose=${4:-proof}
 threads=${THREADS:-4}
+case $purpose in
+  proof | difference | by-name | by-name-difference) ;;
+  *) echo "unknown purpose $purpose"; exit 1 ;;
+esac
 mapfile -t sources < "$build/synth.files"
 
 # Work in the real folder with the inputs one level below, because the checker refuses symbolic links and inputs beside its job
@@ -87,12 +93,16 @@ cp -r "$build/synth_stages" "$work/in/stages"
 strip_scan "$build/synth.v" "$work/in/synth_core.v"
 strip_scan "$netlist" "$work/in/layout_core.v"
 # A fix's netlist keeps the base's registers, while its reference is a synthesis of its own, which may merge another
-# register, so those two are compared with registers free. A difference is looked for register by register.
-if [ -n "${3:-}" ] && [ "$purpose" != difference ]; then register_mode=replace; else register_mode=strict; fi
+# register, so those two are compared with registers free, unless the reference kept the netlist's registers by
+# name. A difference is looked for register by register.
+register_mode=strict
+if [ -n "${3:-}" ] && [ "$purpose" = proof ]; then register_mode=replace; fi
 {
   job_head synth_core.v layout_core.v
   echo "mode: $register_mode"
   echo "constants: {scan_en: 0}"
+  # Sweep every compare point once, because the default search stops at the first differences it meets
+  if [ "$purpose" = by-name-difference ]; then echo "search: points"; fi
   echo "log_file: 'layout.log'"
 } > "$work/layout.yaml"
 
@@ -115,6 +125,48 @@ if [ "$purpose" = difference ]; then
   fi
   exit 0
 fi
-echo "proving $netlist against the synthesized netlist"
+if [ "$purpose" = by-name-difference ]; then
+  echo "sweeping every compare point of $netlist against the synthesized netlist, registers paired by name"
+  status=0
+  eqcheck --config layout.yaml || status=$?
+  echo "the sweep ended with exit $status"
+  python3 - layout.log.report.json "$(dirname "$work")/differences.txt" <<'PY'
+import json
+import re
+import sys
+
+report = json.load(open(sys.argv[1]))
+reasons = report.get("reasons", [])
+
+# accept only a finished sweep: every point decided, and the differing ones listed in full
+if report.get("exit_code") == 0:
+    sys.exit("no compare point differs, though a change was expected")
+if report.get("exit_code") != 2 or len(reasons) != 1 or reasons[0].get("code") != "points-left":
+    sys.exit(f"the sweep did not finish: {report.get('verdict')} {report.get('why')} {reasons}")
+reason = reasons[0]
+undecided = re.search(r"(\d+) are not decided", reason.get("detail", ""))
+if undecided is None:
+    sys.exit(f"unreadable sweep result: {reason.get('detail')}")
+if int(undecided.group(1)) != 0:
+    sys.exit(f"{undecided.group(1)} compare points are not decided")
+objects = reason.get("objects", [])
+if len(objects) != reason.get("objects_count") or not all(item.startswith("differs ") for item in objects):
+    sys.exit(f"the list of differing points is cut or holds other entries: {reason.get('objects_count')} {objects}")
+
+# list the differing points
+points = sorted(item.split(" ", 1)[1] for item in objects)
+with open(sys.argv[2], "w") as handle:
+    handle.write("".join(point + "\n" for point in points))
+print(f"{len(points)} compare points differ, every other point is equal:")
+for point in points:
+    print(f"  {point}")
+PY
+  exit 0
+fi
+if [ "$purpose" = by-name ]; then
+  echo "proving $netlist against the synthesized netlist, registers paired by name"
+else
+  echo "proving $netlist against the synthesized netlist"
+fi
 eqcheck --config layout.yaml
 echo "$netlist equals the RTL"
