@@ -31,6 +31,7 @@ include mk/decap.mk
 include mk/spares.mk
 include mk/eco.mk
 include mk/compact.mk
+include mk/release_1_4.mk
 
 # Record a stage's inputs by content, so that a stage reruns only when one of them changes
 define stamp

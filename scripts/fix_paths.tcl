@@ -14,7 +14,8 @@ set_propagated_clock [all_clocks]
 set_operating_conditions -analysis_type on_chip_variation
 
 # find the outputs of the spares that the fix uses
-set handle [open $build_dir/used_spares.txt]
+set used_file [expr {[info exists ::env(USED)] ? $::env(USED) : "$build_dir/used_spares.txt"}]
+set handle [open $used_file]
 set used [split [string trim [read $handle]] \n]
 close $handle
 set pins [get_pins -of_objects [get_cells $used] -filter "direction == output"]
@@ -32,5 +33,18 @@ foreach side {max min} {
   puts $out $line
   puts "fix $line"
   report_checks -path_delay $side -through $pins -fields {slack cap slew} -digits 1 > $::env(OUT).$side.rpt
+}
+
+# with PER_CELL set, report the worst setup and hold path through each spare as well
+if {[info exists ::env(PER_CELL)]} {
+  foreach pin $pins {
+    foreach side {max min} {
+      set paths [find_timing_paths -path_delay $side -through $pin -group_path_count 1]
+      if {![llength $paths]} { error "no $side path through [get_full_name $pin]" }
+      set path [lindex $paths 0]
+      puts $out [format "%s\t%.2f\t%s\t%s\t%s" $side [get_property $path slack] [get_full_name $pin] \
+        [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+    }
+  }
 }
 close $out
