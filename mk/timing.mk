@@ -1,4 +1,4 @@
-# Routed timing by mode and corner, and its comparison with sign-off
+# Routed timing by mode and corner, its comparison with sign-off, and the power density
 
 TIMING_MODES := func shift
 TIMING_CORNERS := SS TT FF
@@ -27,3 +27,16 @@ $(TIMING_DIR)/%.tsv: $(LAYOUT)/final.odb $(LAYOUT)/final.spef flow/timing_report
 timing-compare: timing-report
 	$(PYTHON) scripts/timing_compare.py --flow $(TIMING_DIR) --signoff $(SIGNOFF_TIMING) \
 	  --output $(LAYOUT)/reports/timing_compare.rst
+
+# sum sign-off's power per instance into 20 um bins of the routed layout
+POWER_DENSITY_WORK ?= build/test_power_density
+.PHONY: power-density test-power-density
+
+power-density:
+	@mkdir -p $(LAYOUT)/reports
+	$(PYTHON) scripts/power_density.py --power $(POWER_OUT)/power --def $(LAYOUT)/final.def \
+	  | tee $(LAYOUT)/reports/power_density.txt
+
+# check that a cut or unfinished power report fails
+test-power-density:
+	$(PYTHON) tests/power_density_broken.py --power $(POWER_OUT)/power --def $(LAYOUT)/final.def --work $(POWER_DENSITY_WORK)
