@@ -3,7 +3,7 @@
 CI_STEPS := model reset-sim test-reset-sim window-check test-window-check test-tile-time released-views function \
   place check-floorplan test-check-floorplan scan-sim test-scan-sim port-macro test-port-macro spare-check \
   test-spare-check equivalence early eco-synth compact-place compact-check-floorplan compact-early \
-  compact-released-views r14-function r14-reset-sim
+  compact-released-views r14-function r14-reset-sim test-fix-wires
 CI_OUT := build/ci
 CI_LOGS := $(CI_OUT)/logs
 CI_RESULTS := $(CI_OUT)/results
@@ -14,7 +14,7 @@ CI_RESULTS := $(CI_OUT)/results
 CI_LANES := function r14-function block derivative
 CI_LANE_function := function
 CI_THREADS_function := 4
-CI_LANE_r14-function := r14-function
+CI_LANE_r14-function := r14-function test-fix-wires
 CI_THREADS_r14-function := 4
 CI_LANE_block := place check-floorplan test-check-floorplan scan-sim test-scan-sim port-macro test-port-macro \
   spare-check test-spare-check equivalence early
@@ -96,6 +96,9 @@ ci-reset-sim: eco-src
 
 ci-r14-reset-sim: r14-src
 	$(MAKE) --no-print-directory reset-sim RESET_DESIGN=$(R14_DESIGN)
+
+ci-test-fix-wires:
+	$(MAKE) --no-print-directory test-fix-wires
 
 ci-test-reset-sim: test-reset-sim
 

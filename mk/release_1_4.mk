@@ -216,3 +216,11 @@ r14-test-equivalence: $(R14_BLOCK)/base.checked $(R14_NAMES_RELEASE_1_3)/synth.v
 	status=0; THREADS=$(THREADS) $(EQUIV_RUN) $(TOP) $(R14_NAMES_BLOCK) $(ECO_BUILD)/final.v by-name || status=$$?; \
 	if [ $$status -ne 1 ]; then echo "the proof by name ended with exit $$status on a changed RTL, not 1"; exit 1; fi; \
 	echo "the proof by name refused release 1.3's netlist against release 1.4's RTL, as it must"
+
+# check that the wire cut and splice of the metal fix stop on broken inputs
+.PHONY: test-fix-wires
+
+FIX_WIRES_TEST_WORK ?= build/test_fix_wires
+
+test-fix-wires:
+	$(PYTHON) tests/fix_wires_broken.py --work $(FIX_WIRES_TEST_WORK)
