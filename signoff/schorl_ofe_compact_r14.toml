@@ -82,7 +82,7 @@ build = "make r14-src"
 fails = "bench:run/sizes"
 
 [[fault]]
-patch = "tests/faults/start_taken_in_reset.patch"
+patch = "tests/faults/r14_start_taken_in_reset.patch"
 build = "make r14-src"
 fails = "bench:run/core_reset"
 
@@ -104,7 +104,7 @@ build = "make r14-src"
 fails = "bench:run/workload"
 
 [[fault]]
-patch = "tests/faults/id_wrong_release.patch"
+patch = "tests/faults/r14_id_wrong_release.patch"
 build = "make r14-src"
 fails = "bench:run/workload"
 
@@ -117,6 +117,32 @@ fails = "bench:run/workload"
 patch = "tests/faults/unlisted_020_okay.patch"
 build = "make r14-src"
 fails = "bench:run/workload"
+
+# release 1.4's own cases
+[[fault]]
+patch = "tests/faults/r14_edge_detectors_release_1_3.patch"
+build = "make r14-src"
+fails = "bench:run/core_reset"
+
+[[fault]]
+patch = "tests/faults/r14_read_held_by_empty_job.patch"
+build = "make r14-src"
+fails = "bench:run/cfg_reset"
+
+[[fault]]
+patch = "tests/faults/r14_write_address_kept_through_reset.patch"
+build = "make r14-src"
+fails = "bench:run/cfg_reset"
+
+[[fault]]
+patch = "tests/faults/r14_stop_ignored_in_tiles.patch"
+build = "make r14-src"
+fails = "bench:run/cfg_reset"
+
+[[fault]]
+patch = "tests/faults/r14_start_taken_in_drain.patch"
+build = "make r14-src"
+fails = "bench:run/write_error"
 
 [[mode]]
 name = "func"

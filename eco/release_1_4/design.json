@@ -69,11 +69,11 @@
       "motion48": "+test=motion48 +case=motion48 +seed=4",
       "flat": "+test=flat +case=flat +seed=5 +axi_id=f",
       "busy": "+test=busy +case=mean_tie +seed=6",
-      "cfg_reset": "+test=cfg_reset +case=small +seed=7",
-      "core_reset": "+test=core_reset +case=sizes +seed=8",
+      "cfg_reset": "+test=cfg_reset,config_start,stop_start +case=small +seed=7",
+      "core_reset": "+test=core_reset,first_edge +case=sizes +seed=8",
       "stop_reset": "+test=stop_reset +case=faint +seed=9",
       "read_error": "+test=read_error +case=sizes +seed=10 +error_burst=1200",
-      "write_error": "+test=write_error +case=flat +seed=11 +error_burst=400 +foreign_id_burst=1000",
+      "write_error": "+test=write_error,error_restart +case=flat +seed=11 +error_burst=400 +foreign_id_burst=1000",
       "done_race": "+test=done_race +case=static +seed=12"
     }
   },
