@@ -6,6 +6,10 @@ import re
 import sys
 
 ALLOWED = {"M1", "M2", "M3", "M4", "V1", "V2", "V3"}
+# width and length of the patch left where a cut wire met the kept wire, above the layer's minimum area alone
+# (M2 and M3 666 nm2, M4 2,000 nm2)
+WIDTH_DBU = {"M2": 18, "M3": 18, "M4": 24}
+STUB_DBU = {"M2": 54, "M3": 54, "M4": 100}
 
 
 def fail(message):
@@ -261,6 +265,29 @@ def cut_branches(net, info, pins, elements):
             raise CutError(f"net {net}: the branch of a lost pin reaches {' '.join(sorted(above))}: "
                            f"{elements[index]['text']}")
     kept = [element for index, element in enumerate(elements) if index not in removed]
+
+    # leave a patch of each cut wire at the point where it met the kept wire
+    # A via whose wire was cut would keep only its own landing there, which is below the layer's minimum area.
+    stubs = []
+    for index in sorted(removed):
+        for layer, x1, y1, x2, y2 in elements[index]["segments"]:
+            if layer == "M1":
+                continue
+            for (x, y), (far_x, far_y) in (((x1, y1), (x2, y2)), ((x2, y2), (x1, y1))):
+                node = (layer, x, y)
+                if not any(node in element["nodes"] or any(on_segment(node, segment) for segment in element["segments"])
+                           for element in kept):
+                    continue
+                length = min(STUB_DBU[layer], abs(far_x - x) + abs(far_y - y))
+                if length == 0:
+                    continue
+                half = WIDTH_DBU[layer] // 2
+                if far_y == y:
+                    box = (0, -half, length, half) if far_x > x else (-length, -half, 0, half)
+                else:
+                    box = (-half, 0, half, length) if far_y > y else (-half, -length, half, 0)
+                stubs.append(parse_element(f"{layer} ( {x} {y} ) RECT ( {' '.join(map(str, box))} )", {}))
+    kept.extend(stubs)
     for pin, shapes in lost_pins.items():
         if any(touches_pin(element, shapes) for element in kept):
             raise CutError(f"net {net}: its wire still touches the pin {pin} that left it")
