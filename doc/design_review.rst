@@ -600,7 +600,8 @@ the changed documents alone. Edges are counted as in the interface description (
      - The table of first samples in the interface description (Resets) has a row for the first and second edges
        after ``rst_n`` falls (acted on and then cleared at the third edge, so that ``BUSY`` can read 1 for one
        ``cfg_clk`` cycle and ends 0) and one from the third edge after the fall to the fourth after the rise (lost).
-     - Bench run ``TBD`` (release 1.4 bench)
+     - Not covered: no bench run reads ``STATUS`` in the ``cfg_clk`` cycle after the pin falls. Run ``core_reset``
+       (scenario ``first_edge``) covers the outcome at the reset's end
    * - R54
      - Found by the release 1.4 specification review: two ``START`` writes in consecutive ``cfg_clk`` cycles make one
        pulse two periods long, because the pulse stays high, and the core takes it at most once, by its first sample.
@@ -609,7 +610,7 @@ the changed documents alone. Edges are counted as in the interface description (
      - The interface description (Job, Requests that meet) gives the port's rate of up to one write a ``cfg_clk``
        cycle and the outcome of two writes of one command in consecutive cycles, one pulse acted on once at its first
        sample. Its Resets section has the core sample a pulse at every ``clk`` edge while the pulse is high.
-     - Bench run ``TBD`` (release 1.4 bench)
+     - Not covered: no bench run writes one command in two consecutive ``cfg_clk`` cycles
    * - R55
      - Found by the release 1.4 specification review: a ``START``, ``STOP`` or W1C write in flight when ``cfg_rst_n``
        falls reaches the core, and its response is lost only if it had not yet been given, while the interface said
@@ -619,7 +620,8 @@ the changed documents alone. Edges are counted as in the interface description (
        is lost unless the SoC took it before the pin fell. It also names the one exception that the configuration
        unit's RTL has. A write that the port still holds because two earlier write responses wait for ``bready`` can
        be dropped by the reset.
-     - Bench run ``TBD`` (release 1.4 bench)
+     - Bench run ``cfg_reset`` (scenario ``config_start``: a ``START`` offered as ``cfg_rst_n`` falls). A write held
+       behind two waiting responses is not tried
    * - R56
      - Found by the release 1.4 specification review: the clock gating table gives the job copy's enable as a
        ``START`` taken in the idle state, but in release 1.4 a ``START`` edge during the core reset, where the
@@ -627,7 +629,8 @@ the changed documents alone. Edges are counted as in the interface description (
      - minor
      - The table (specification, Clock gating) gives the enable as a ``START`` edge in the idle state, the core reset
        included.
-     - Bench run ``TBD`` (release 1.4 bench)
+     - Bench run ``core_reset`` (scenario ``first_edge``: a ``START`` lost while the core is still in reset, then a
+       job from the first edge, every flow byte compared)
    * - R57
      - Found by the release 1.4 specification review: after scan test the configuration unit's flops hold shifted
        data, as at power-up, and can send a false pulse, but the reset order was required at power-up only.
@@ -645,4 +648,19 @@ the changed documents alone. Edges are counted as in the interface description (
        the core's first sample.
      - minor
      - The interface description (Resets) states this reading, counted at the port.
-     - Bench run ``TBD`` (release 1.4 bench)
+     - Bench run ``core_reset`` (scenario ``first_edge``: ``START`` written in the core reset and ``START`` sampled at
+       edges 4 and 5, both lost, and ``START`` at the first edge, taken)
+   * - R59
+     - Found by release 1.4's bench (scenario ``stop_sweep`` of run ``stop_reset``): a ``STOP`` first sampled two
+       edges before a level's first read request, followed at once by ``START``. The read manager takes that request
+       at the edge at which the drain ends, while its count of outstanding bursts is still 0, so ``BUSY`` falls and
+       ``IDLE`` rises with a read being issued, and the ``START`` is taken. With another ``AXI_ID`` the new job ends
+       with ``STATUS`` 0x1C (``ERROR``, ``RD_ERR``); with the same ``AXI_ID`` the fetch unit's assertion on read
+       responses fires. The interface requires that ``STOP`` waits for every outstanding response and that ``IDLE``
+       means that no burst is outstanding. Releases 1.3 and 1.4 both have the defect.
+     - major
+     - None in release 1.4, whose fix in the metal layers is the edge detectors' alone. The drain's end must also wait
+       for a read request accepted at the same edge. Until a fix, software must not write ``START`` within a few
+       cycles of ``IDLE`` rising after a ``STOP``.
+     - Not covered in sign-off: the scenario stays in the bench, out of the signed-off runs, because it fails.
+       ``make r14-stop-sweep`` runs it and fails

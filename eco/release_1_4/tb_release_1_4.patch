@@ -1,6 +1,6 @@
 diff -ruN a/tb/ofe_axi_mem.sv b/tb/ofe_axi_mem.sv
---- a/tb/ofe_axi_mem.sv	2026-12-21 18:47:18.436671841 +0000
-+++ b/tb/ofe_axi_mem.sv	2026-12-21 18:47:18.442339413 +0000
+--- a/tb/ofe_axi_mem.sv
++++ b/tb/ofe_axi_mem.sv
 @@ -78,6 +78,14 @@
    longint      issue_closed_at = -1;
    logic [31:0] watch_low = 0;
@@ -206,8 +206,8 @@ diff -ruN a/tb/ofe_axi_mem.sv b/tb/ofe_axi_mem.sv
          end else begin
            m_axi_bvalid <= 0;
 diff -ruN a/tb/ofe_axil_driver.sv b/tb/ofe_axil_driver.sv
---- a/tb/ofe_axil_driver.sv	2026-12-21 18:47:18.445484003 +0000
-+++ b/tb/ofe_axil_driver.sv	2026-12-21 18:47:18.448408222 +0000
+--- a/tb/ofe_axil_driver.sv
++++ b/tb/ofe_axil_driver.sv
 @@ -27,6 +27,7 @@
    int          max_delay = 2;
    int          stall_percent = 25;
@@ -271,8 +271,8 @@ diff -ruN a/tb/ofe_axil_driver.sv b/tb/ofe_axil_driver.sv
        if (s_axil_wvalid && s_axil_wready) begin
          w_taken++;
 diff -ruN a/tb/schorl_ofe_tb.sv b/tb/schorl_ofe_tb.sv
---- a/tb/schorl_ofe_tb.sv	2026-12-21 18:47:18.451431465 +0000
-+++ b/tb/schorl_ofe_tb.sv	2026-12-21 18:47:18.454168073 +0000
+--- a/tb/schorl_ofe_tb.sv
++++ b/tb/schorl_ofe_tb.sv
 @@ -22,7 +22,7 @@
    localparam logic [31:0] RD_ERR = 32'h10;
    localparam logic [31:0] WR_ERR = 32'h20;
