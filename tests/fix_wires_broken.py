@@ -10,7 +10,8 @@ import sys
 import time
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-CASES = os.path.join(ROOT, "tests", "cases", "fix_wires")
+# the inputs lie beside the generated cases as files, so that the cases' own folders stay exactly the generated ones
+CASES = os.path.join(ROOT, "tests", "cases")
 INPUTS = ("patched.def", "fix_nets.txt", "routed.def", "metal_fix_drc.rpt")
 
 PLAN = [
@@ -283,7 +284,7 @@ def main():
     parser.add_argument("--script", default=os.path.join(ROOT, "flow", "fix_wires.py"),
                         help="wire script under test")
     args = parser.parse_args()
-    good = {name: open(os.path.join(CASES, name)).read() for name in INPUTS}
+    good = {name: open(os.path.join(CASES, "fix_wires_" + name)).read() for name in INPUTS}
     shutil.rmtree(args.work, ignore_errors=True)
     print(f"testing {args.script} with the inputs of {CASES}", flush=True)
     results = []
