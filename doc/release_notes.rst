@@ -11,8 +11,9 @@ Release 1.4
 Release 1.4 changes the core's edge detectors, which detect the rising edge of the configuration unit's ``START``,
 ``STOP`` and status-clear pulses. In release 1.3 they start high after a core reset, so a ``START`` first sampled at
 the first ``clk`` edge after the core reset (the fifth edge after ``rst_n`` rises) is lost (review row R41). In
-release 1.4 they follow their pulses through the reset, and that ``START`` is taken. A ``START`` written while the
-core is in reset is still lost. ``ID`` at 0x01C reads 0x00FE0104.
+release 1.4 they follow their pulses through the reset, and that ``START`` is taken. A ``START`` first sampled while
+the core is in reset is still lost, and the SoC must hold ``rst_n`` low 5,052 ps past the fall of ``cfg_rst_n``
+(review rows R51 to R58). ``ID`` at 0x01C reads 0x00FE0104.
 
 The same fix is made in the metal layers of both released layouts, release 1.3's block and the compact derivative.
 Each layout's spare cells carry the change, which is routed in M1 to M4 and the vias V1 to V3 alone. M5 to M9, V4 to
@@ -25,7 +26,10 @@ layouts in ``build/r14_block`` and ``build/r14_compact``, ``make r14-signoff THR
 ``make r14-compact-signoff THREADS=4`` the derivative, and ``make r14-release-views`` and ``make
 r14-compact-release-views`` copy the views into ``views/release_1_4/block`` and ``views/release_1_4/compact``.
 
-Release 1.4 is not yet signed off. Its figures are recorded with its release runs.
+The record runs r30 (block) and r31 (compact derivative), at commit ccd322d, ended in ``SIGNOFF PASS`` with 31
+checks passed and nothing pending, and the project's checks of each routed layout passed in the same runs (the
+record of runs r30 and r31). Its release runs r32 and r33 are made from clean clones of the commit that records
+them.
 
 .. list-table::
    :header-rows: 1
@@ -33,36 +37,48 @@ Release 1.4 is not yet signed off. Its figures are recorded with its release run
    * - Figure
      - Block
      - Compact derivative
-   * - Release run and commit
-     - to be recorded
-     - to be recorded
+   * - Record run and commit
+     - r30, ccd322d
+     - r31, ccd322d
    * - Sign-off result and checks passed
-     - to be recorded
-     - to be recorded
+     - ``SIGNOFF PASS``, 31 passed
+     - ``SIGNOFF PASS``, 31 passed
    * - Frozen check (cells added, removed, resized and moved; nets rerouted)
-     - to be recorded
-     - to be recorded
+     - 0, 0, 0, 0; 22 nets; M5 to M9, V4 to V8, base layers, pins, outline and clock tree unchanged
+     - 0, 0, 0, 0; 24 nets; the same layers and items unchanged
+   * - Spares used
+     - 6 (``g001``, ``g003``, ``g004``), and two pins of release 1.3's ORs moved onto ties
+     - 8 (``g000``, ``g001``, ``g003``, ``g004``)
    * - Setup and hold, func and shift, SS, TT and FF, 5% OCV
-     - to be recorded
-     - to be recorded
+     - +29.0 ps, +12.9 ps (as release 1.3)
+     - +34.0 ps, +12.1 ps (as r28)
    * - The fix's own worst paths (setup at SS, hold at FF)
-     - to be recorded
-     - to be recorded
+     - +277.0 ps, +35.0 ps (``start_seen``)
+     - +361.7 ps, +32.5 ps (``clear_done_seen``)
    * - Power on the workload, typical corner
-     - to be recorded
-     - to be recorded
+     - 69.2 mW
+     - 69.8 mW
    * - Static IR drop, VDD and VSS
-     - to be recorded
-     - to be recorded
+     - 1.47%, 1.83%
+     - 1.86%, 1.69%
    * - Coverage of the RTL by the bench
-     - to be recorded
-     - to be recorded
+     - 99.4% of lines, 97.6% of branches
+     - 99.4% of lines, 97.6% of branches
    * - Mutants caught
-     - to be recorded
-     - to be recorded
+     - 27 of 30, 16 of 20 in control logic
+     - 27 of 30, 16 of 20 in control logic
    * - Deliberate defects caught
-     - to be recorded
-     - to be recorded
+     - 13 of 13
+     - 13 of 13
+   * - Equivalence of the fixed netlist with release 1.4's RTL
+     - proved register by register (mode strict)
+     - proved register by register (mode strict)
+
+The difference of each released layout from release 1.4's RTL, swept over every compare point, is the same 10 points
+on every run: the D inputs of the four edge detectors and of the read data bits 0 to 2 in the response buffer. The
+record of runs r30 and r31 gives the fix, its routing stage and its trials, and the integration notes for release 1.4
+what changes for the SoC. Release 1.4's bench also found a defect that releases 1.3 and 1.4 share and that release
+1.4 does not fix (review row R59, Known weaknesses).
 
 Compact derivative
 ------------------
@@ -514,6 +530,26 @@ Known weaknesses
 
 The README's open items give each of these in one line, in the same order and groups.
 
+Release 1.4
+~~~~~~~~~~~
+
+- A ``STOP`` first sampled two edges before a level's first read request, followed at once by ``START``, ends the
+  drain while that read is being issued, so ``IDLE`` rises with a burst outstanding and the next job ends with
+  ``STATUS`` 0x1C (R59). Releases 1.3 and 1.4 share the defect, and release 1.4 does not fix it. The bench's
+  ``stop_sweep`` scenario finds it and stays out of the signed-off runs, and ``make r14-stop-sweep`` runs it and fails.
+- No bench run reads ``STATUS`` in the ``cfg_clk`` cycle after ``rst_n`` falls (R53), writes one command in two
+  consecutive cycles (R54), or holds a write behind two waiting responses as ``cfg_rst_n`` falls (R55). The corner in
+  which both pins fall in the setup window of one edge is not simulated (R51, R52, R57). No pulse from the register
+  port can be first sampled in the sequencer's sizing state, so a ``STOP`` there is not tried. The interface gives no
+  outcome for a job of image size 0, and the bench checks only that the port answers and that a core reset recovers.
+- Each edge detector's old OR or NAND stays in place with no load, and in the block release 1.3's ORs of ``ID`` bits
+  0 and 1 pass their data bits with one input tied low.
+- The fixed layouts' LEFs list the supply pins first, because their final databases are read from the spliced DEF.
+- The wire cut takes two wire pieces that meet only through a pin's shape as apart and would stop there, which
+  neither layout met. Wires are held 20 um around the changed pins, and a route outside that window stops the stage.
+- Release 1.3's block and the derivative were rebuilt at head and matched their release checksums, but their own
+  sign-off configurations were not run again at head.
+
 Derivative
 ~~~~~~~~~~
 
@@ -526,7 +562,8 @@ Derivative
   read port in run r27. The finish stage's flavor swap brought both pins outside the window back (SLVT gates on bank 0
   and the read port), but the prediction itself was not improved.
 - The placement blockage and the row cut reach 6 um beyond the keep-out, which costs 248 um2 of rows (R45). The SLVT
-  share is 17.0%, twice release 1.3's 8.4%.
+  share is 17.0%, twice release 1.3's 8.4%, from the routing stage's setup repair; sign-off's report gives its
+  leakage at TT alone (about 136 uW added), not at SS.
 - Runs r24 and r25 ran on another machine at 8 threads, and their logs were not kept. Their figures stand as recorded
   then. The derivative is built and signed off at 4 threads and release 1.3 at 8.
 
@@ -562,13 +599,10 @@ Block
 Both layouts
 ~~~~~~~~~~~~
 
-- A START first sampled at the fifth clk edge after ``rst_n`` rises is lost in release 1.3 and the derivative, which
-  the interface states (R41). The trial RTL that took it wrote a wrong flow, because the bench's ``busy`` scenario
-  overwrites the case while busy and never writes it back before its edge sweep's START (R43, run r23). Release 1.3
-  passes only because that START is lost, and a START at edge 6, which the interface allows, fails the run. The fix
-  is one call of ``program_case`` in the testbench, which is locked for the compact derivative's job, so it stays
-  listed. The cases after ``cfg_rst_n`` alone, after a core reset in mid-job and back to back reach no wrong state.
-  Four starts were not tried (run r23). Release 1.4 takes this START.
+- A START first sampled at the fifth clk edge after ``rst_n`` rises is lost in release 1.3 and the derivative as
+  released, which the interface states (R41). Their locked bench's ``busy`` scenario overwrites the case while busy
+  and never writes it back before its edge sweep's START (R43, run r23), so they pass only because that START is lost.
+  Release 1.4 takes the START, and its bench patch writes the case again there.
 - The decoupling cells' capacitance and leakage are estimates from the kit's netlists in ngspice, whose leakage for
   ``INVx1`` reads 0.67 to 0.73 of the kit's Liberty at TT. The cause of that gap was not found. No dynamic drop was
   analysed.
