@@ -28,8 +28,9 @@ r14-compact-release-views`` copy the views into ``views/release_1_4/block`` and 
 
 The record runs r30 (block) and r31 (compact derivative), at commit ccd322d, ended in ``SIGNOFF PASS`` with 31
 checks passed and nothing pending, and the project's checks of each routed layout passed in the same runs (the
-record of runs r30 and r31). Its release runs r32 and r33 are made from clean clones of the commit that records
-them.
+record of runs r30 and r31). The release runs r32 (block) and r33 (derivative), in clean clones of commit 7f9ea0c,
+rebuilt both layouts equal to r30's and r31's, ended in ``SIGNOFF PASS`` with 31 checks passed under the release
+bars, and the project's checks passed in them (the record of runs r32 and r33).
 
 .. list-table::
    :header-rows: 1
@@ -37,9 +38,9 @@ them.
    * - Figure
      - Block
      - Compact derivative
-   * - Record run and commit
-     - r30, ccd322d
-     - r31, ccd322d
+   * - Record run and commit; release run and commit
+     - r30, ccd322d; r32, 7f9ea0c
+     - r31, ccd322d; r33, 7f9ea0c
    * - Sign-off result and checks passed
      - ``SIGNOFF PASS``, 31 passed
      - ``SIGNOFF PASS``, 31 passed
@@ -549,6 +550,10 @@ Release 1.4
   neither layout met. Wires are held 20 um around the changed pins, and a route outside that window stops the stage.
 - Release 1.3's block and the derivative were rebuilt at head and matched their release checksums, but their own
   sign-off configurations were not run again at head.
+- CI's four lanes took 15 min 59 s in a dry run on a clean clone while release 1.4's function run still failed
+  early, and 22 min 36 s at commit 7f9ea0c with every step passing, on a machine that ran two release runs and a
+  sign-off beside it. Release 1.4's function run bounds it (22 min 16 s there), and no dry run was timed on an idle
+  machine.
 
 Derivative
 ~~~~~~~~~~
