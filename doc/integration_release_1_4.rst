@@ -10,17 +10,21 @@ not name is as in the block's integration notes and the derivative's.
 Software
 --------
 
-=================================== ============================== ==============================
-Item                                Releases 1.0 to 1.3            Release 1.4
-=================================== ============================== ==============================
-``ID`` (0x01C)                      0x00FE0103 (1.3), none before   0x00FE0104
-``START`` first sampled at the      lost, although the port answers taken, and the job starts
-fifth ``clk`` edge after ``rst_n``  OKAY
-rises
-``START`` taken by the port while   lost                           lost
-``rst_n`` is low or at the first
-``clk`` edge after it rises
-=================================== ============================== ==============================
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Releases 1.0 to 1.3
+     - Release 1.4
+   * - ``ID`` (0x01C)
+     - 0x00FE0103 in release 1.3, none before
+     - 0x00FE0104
+   * - ``START`` first sampled at the fifth ``clk`` edge after ``rst_n`` rises
+     - lost, although the port answers OKAY
+     - taken, and the job starts
+   * - ``START`` taken by the port while ``rst_n`` is low or at the first ``clk`` edge after it rises
+     - lost
+     - lost
 
 After a core reset you may therefore write ``START`` as soon as the AXI4-Lite port takes the write, from the second
 ``clk`` edge after ``rst_n`` rises, and poll ``STATUS.BUSY`` or wait for ``irq`` as after any other ``START``.
