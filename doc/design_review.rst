@@ -662,5 +662,4 @@ the changed documents alone. Edges are counted as in the interface description (
      - None in release 1.4, whose fix in the metal layers is the edge detectors' alone. The drain's end must also wait
        for a read request accepted at the same edge. Until a fix, software must not write ``START`` within a few
        cycles of ``IDLE`` rising after a ``STOP``.
-     - Not covered in sign-off: the scenario stays in the bench, out of the signed-off runs, because it fails.
-       ``make r14-stop-sweep`` runs it and fails
+     - Bench run ``stop_reset`` (scenario ``stop_sweep``), which fails; listed in ``signoff/pending``

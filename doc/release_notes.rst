@@ -30,7 +30,9 @@ The record runs r30 (block) and r31 (compact derivative), at commit ccd322d, end
 checks passed and nothing pending, and the project's checks of each routed layout passed in the same runs (the
 record of runs r30 and r31). The release runs r32 (block) and r33 (derivative), in clean clones of commit 7f9ea0c,
 rebuilt both layouts equal to r30's and r31's, ended in ``SIGNOFF PASS`` with 31 checks passed under the release
-bars, and the project's checks passed in them (the record of runs r32 and r33).
+bars, and the project's checks passed in them (the record of runs r32 and r33). Those runs left the bench's
+``stop_sweep`` scenario out. It now runs in bench run ``stop_reset`` of both layouts and fails (R59), so release 1.4
+is not signed off, and the misses stand in ``signoff/pending``.
 
 .. list-table::
    :header-rows: 1
@@ -537,7 +539,7 @@ Release 1.4
 - A ``STOP`` first sampled two edges before a level's first read request, followed at once by ``START``, ends the
   drain while that read is being issued, so ``IDLE`` rises with a burst outstanding and the next job ends with
   ``STATUS`` 0x1C (R59). Releases 1.3 and 1.4 share the defect, and release 1.4 does not fix it. The bench's
-  ``stop_sweep`` scenario finds it and stays out of the signed-off runs, and ``make r14-stop-sweep`` runs it and fails.
+  ``stop_sweep`` scenario, in bench run ``stop_reset``, finds it and fails, so release 1.4 is not signed off.
 - No bench run reads ``STATUS`` in the ``cfg_clk`` cycle after ``rst_n`` falls (R53), writes one command in two
   consecutive cycles (R54), or holds a write behind two waiting responses as ``cfg_rst_n`` falls (R55). The corner in
   which both pins fall in the setup window of one edge is not simulated (R51, R52, R57). No pulse from the register

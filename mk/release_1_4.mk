@@ -224,9 +224,3 @@ FIX_WIRES_TEST_WORK ?= build/test_fix_wires
 
 test-fix-wires:
 	$(PYTHON) tests/fix_wires_broken.py --work $(FIX_WIRES_TEST_WORK)
-
-# run the bench's STOP sweep, a known miss (review row R59), which the signed-off runs leave out because it fails
-.PHONY: r14-stop-sweep
-
-r14-stop-sweep: r14-src
-	signoff run signoff/schorl_ofe_r14_stop_sweep.toml --only bench -j 4 --out build/r14_stop_sweep

@@ -71,7 +71,7 @@
       "busy": "+test=busy +case=mean_tie +seed=6",
       "cfg_reset": "+test=cfg_reset,config_start,stop_start +case=small +seed=7",
       "core_reset": "+test=core_reset,first_edge +case=sizes +seed=8",
-      "stop_reset": "+test=stop_reset +case=faint +seed=9",
+      "stop_reset": "+test=stop_reset,stop_sweep +case=faint +seed=9",
       "read_error": "+test=read_error +case=sizes +seed=10 +error_burst=1200",
       "write_error": "+test=write_error,error_restart +case=flat +seed=11 +error_burst=400 +foreign_id_burst=1000",
       "done_race": "+test=done_race +case=static +seed=12"
