@@ -1,9 +1,9 @@
 # Continuous integration
 
 CI_STEPS := model reset-sim test-reset-sim window-check test-window-check test-tile-time released-views function \
-  place check-floorplan test-check-floorplan scan-sim test-scan-sim port-macro test-port-macro spare-check \
-  test-spare-check equivalence early eco-synth compact-place compact-check-floorplan compact-early \
-  compact-released-views r14-function r14-reset-sim test-fix-wires
+  r14-place r14-check-floorplan test-check-floorplan scan-sim test-scan-sim port-macro test-port-macro spare-check \
+  test-spare-check equivalence early eco-synth r14-compact-place r14-compact-check-floorplan r14-compact-early \
+  compact-released-views r14-released-views r14-function r14-reset-sim r14-window-check
 CI_OUT := build/ci
 CI_LOGS := $(CI_OUT)/logs
 CI_RESULTS := $(CI_OUT)/results
@@ -14,13 +14,14 @@ CI_RESULTS := $(CI_OUT)/results
 CI_LANES := function r14-function block derivative
 CI_LANE_function := function
 CI_THREADS_function := 4
-CI_LANE_r14-function := r14-function test-fix-wires
+CI_LANE_r14-function := r14-function r14-window-check
 CI_THREADS_r14-function := 4
-CI_LANE_block := place check-floorplan test-check-floorplan scan-sim test-scan-sim port-macro test-port-macro \
+CI_LANE_block := r14-place r14-check-floorplan test-check-floorplan scan-sim test-scan-sim port-macro test-port-macro \
   spare-check test-spare-check equivalence early
 CI_THREADS_block := 4
 CI_LANE_derivative := model reset-sim r14-reset-sim test-reset-sim window-check test-window-check test-tile-time \
-  released-views compact-released-views eco-synth compact-place compact-check-floorplan compact-early
+  released-views compact-released-views r14-released-views eco-synth r14-compact-place r14-compact-check-floorplan \
+  r14-compact-early
 CI_THREADS_derivative := 3
 CI_LANED_STEPS := $(foreach lane,$(CI_LANES),$(CI_LANE_$(lane)))
 
@@ -85,11 +86,18 @@ ci-r14-function: r14-src
 
 ci-eco-synth: eco-synth
 
-ci-place: place
+# The block's flow through placement runs on release 1.4's RTL, the current release; the layouts of earlier releases
+# are rebuilt by their own sign-off targets.
+R14_MAKE := $(MAKE) --no-print-directory $(R14_BLOCK_VARS)
+R14_PLACED := $(R14_BLOCK)/place
 
-ci-check-floorplan: check-floorplan
+ci-r14-place: r14-place
 
-ci-test-check-floorplan: test-check-floorplan
+ci-r14-check-floorplan:
+	$(R14_MAKE) check-floorplan
+
+ci-test-check-floorplan:
+	$(R14_MAKE) test-check-floorplan
 
 ci-reset-sim: eco-src
 	$(MAKE) --no-print-directory reset-sim RESET_DESIGN=$(ECO_DESIGN)
@@ -97,13 +105,14 @@ ci-reset-sim: eco-src
 ci-r14-reset-sim: r14-src
 	$(MAKE) --no-print-directory reset-sim RESET_DESIGN=$(R14_DESIGN)
 
-ci-test-fix-wires:
-	$(MAKE) --no-print-directory test-fix-wires
-
 ci-test-reset-sim: test-reset-sim
 
 ci-window-check: eco-src
 	$(MAKE) --no-print-directory window-check WINDOW_RTL=$(ECO_SRC)/rtl WINDOW_TB=$(ECO_SRC)/tb
+
+ci-r14-window-check: r14-src
+	$(MAKE) --no-print-directory window-check WINDOW_RTL=$(R14_SRC)/rtl WINDOW_TB=$(R14_SRC)/tb \
+	  WINDOW_CHECK_WORK=build/window_fill_check_r14
 
 ci-test-window-check: test-window-check
 
@@ -113,33 +122,42 @@ ci-released-views:
 	$(MAKE) --no-print-directory check-views CHECKED_VIEWS=views
 	$(MAKE) --no-print-directory test-check-views CHECKED_VIEWS=views
 
-ci-scan-sim: scan-sim
+ci-r14-released-views:
+	$(MAKE) --no-print-directory check-views CHECKED_VIEWS=views/release_1_4/block
+	$(MAKE) --no-print-directory $(R14_COMPACT_VARS) check-views CHECKED_VIEWS=views/release_1_4/compact
 
-ci-test-scan-sim: test-scan-sim
+ci-scan-sim:
+	$(R14_MAKE) scan-sim
 
-ci-port-macro: $(BUILD)/place.def
-	$(MAKE) --no-print-directory port-macro PORT_MACRO_NETLIST=$(BUILD)/place.v
+ci-test-scan-sim:
+	$(R14_MAKE) test-scan-sim
 
-ci-test-port-macro: $(BUILD)/place.def
-	$(MAKE) --no-print-directory test-port-macro PORT_MACRO_NETLIST=$(BUILD)/place.v
+ci-port-macro:
+	$(R14_MAKE) port-macro PORT_MACRO_NETLIST=$(R14_PLACED).v
 
-ci-spare-check: $(BUILD)/place.def
-	$(MAKE) --no-print-directory spare-check SPARE_DEF=$(BUILD)/place.def SPARE_NETLIST=$(BUILD)/place.v SPARE_USED=
+ci-test-port-macro:
+	$(R14_MAKE) test-port-macro PORT_MACRO_NETLIST=$(R14_PLACED).v
 
-ci-test-spare-check: $(BUILD)/place.def
-	$(MAKE) --no-print-directory test-spare-check SPARE_DEF=$(BUILD)/place.def SPARE_NETLIST=$(BUILD)/place.v
+ci-spare-check:
+	$(R14_MAKE) spare-check SPARE_DEF=$(R14_PLACED).def SPARE_NETLIST=$(R14_PLACED).v
 
-ci-equivalence: equivalence
+ci-test-spare-check:
+	$(R14_MAKE) test-spare-check SPARE_DEF=$(R14_PLACED).def SPARE_NETLIST=$(R14_PLACED).v
 
-ci-early: $(BUILD)/place.def
-	signoff run signoff/schorl_ofe.toml --early $< -j $(THREADS) --out $(CI_OUT)/early
+ci-equivalence:
+	$(R14_MAKE) equivalence
 
-ci-compact-place: compact-place
+ci-early:
+	signoff run signoff/schorl_ofe_r14.toml --early $(R14_PLACED).def -j $(THREADS) --out $(CI_OUT)/early
 
-ci-compact-check-floorplan: compact-check-floorplan
+ci-r14-compact-place: r14-compact-place
 
-ci-compact-early: compact-place
-	signoff run signoff/schorl_ofe_compact.toml --early build/compact/place.def -j $(THREADS) --out $(CI_OUT)/compact_early
+ci-r14-compact-check-floorplan:
+	$(MAKE) --no-print-directory $(R14_COMPACT_VARS) check-floorplan
+
+ci-r14-compact-early:
+	signoff run signoff/schorl_ofe_compact_r14.toml --early $(R14_COMPACT)/place.def -j $(THREADS) \
+	  --out $(CI_OUT)/compact_early
 
 ci-compact-released-views:
 	$(COMPACT_MAKE) check-views CHECKED_VIEWS=views/compact

@@ -1,4 +1,4 @@
-# Schorl-OFE sign-off of release 1.4: release 1.3's layout with the edge detectors' fix in M1 to M4
+# Schorl-OFE sign-off of release 1.4: a new run of the block's flow on release 1.4's RTL
 include = "signoff/schorl_ofe.limits.toml"
 name = "schorl_ofe-r14"
 design = "eco/release_1_4/design.json"
@@ -10,15 +10,15 @@ patience = 3
 related_clocks = [["clk", "cfg_clk"]]
 
 [files]
-synth = "build/r14/synth.v"
+synth = "build/r14_block/synth.v"
 def = "build/r14_block/final.def"
 gds = "build/r14_block/final.gds"
 
-# the fix changes M1 to M4 and V1 to V3 alone
+# the new run keeps the footprint of release 1.3's layout of the same die, so that the SoC places it as before
 [frozen]
 start = "build/eco/final.def"
-keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["M5", "M6", "M7", "M8", "M9", "V4", "V5", "V6", "V7", "V8"]
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "a new run of the flow changes every layer and the clock tree, and keeps the ports, pins and outline"
 
 # workload power of release 1.1, 15% below release 1.0's 92.7 mW
 [[goal]]
