@@ -104,13 +104,14 @@ A write to a read-only register gets OKAY and changes nothing.
      - RW
      - 0
      - bit 0 ``START`` (write 1 to start a job; reads 0), bit 1 ``STOP`` (write 1 to request a stop; reads 0),
-       bits 11:8 ``AXI_ID`` (the ID of every AXI4 request)
+       bits 11:8 ``AXI_ID`` (the ID of every AXI4 request). The ``AXI_ID`` written with ``START`` is the job's.
    * - 0x004
      - ``STATUS``
      - RO / W1C
      - 0x8
      - bit 0 ``BUSY`` (RO), bit 1 ``DONE`` (W1C), bit 2 ``ERROR`` (W1C), bit 3 ``IDLE`` (RO),
-       bit 4 ``RD_ERR`` (RO), bit 5 ``WR_ERR`` (RO)
+       bit 4 ``RD_ERR`` (RO), bit 5 ``WR_ERR`` (RO). ``RD_ERR`` and ``WR_ERR`` are cleared only by ``START`` and a
+       core reset.
    * - 0x008
      - ``IRQ_EN``
      - RW
@@ -136,7 +137,8 @@ A write to a read-only register gets OKAY and changes nothing.
      - ``CLAMP_COUNT``
      - RO
      - 0
-     - bits 15:0: patches of the last job that had a clamped read, saturating at 65,535
+     - bits 15:0: patches of the running or last job that had a clamped read. It counts up from 0 while a job runs
+       and saturates at 65,535.
    * - 0x01C
      - ``ID``
      - RO
@@ -201,11 +203,14 @@ received its response.
 Job
 ---
 
-A job processes levels 4 to 1 of one frame pair. Software writes the size, address and stride registers, then
-writes 1 to ``CTRL.START``. At that point the engine copies every job register into the core, so that later register
-writes do not affect the running job. ``BUSY`` rises, ``IDLE``, ``DONE``, ``ERROR``, ``RD_ERR``, ``WR_ERR`` and
-``CLAMP_COUNT`` clear. When the last write response of level 1 has arrived, ``BUSY`` falls and ``DONE`` and ``IDLE``
-rise. The tile time is given in the specification (Throughput).
+A job processes levels 4 to 1 of one frame pair. Software writes the size, address and stride registers, then writes 1
+to ``CTRL.START``. At that point the engine copies every job register into the core, so that later register writes do
+not affect the running job. ``BUSY`` rises, ``IDLE``, ``DONE``, ``ERROR``, ``RD_ERR``, ``WR_ERR`` and ``CLAMP_COUNT``
+clear. When the vote has finished level 1 and its last write response has arrived, ``BUSY`` falls and ``DONE`` and
+``IDLE`` rise. Where block rows of the last tile row lie wholly below the image, the vote still computes them, about
+230 ``clk`` cycles a row, so the end can follow the last write response by up to about 1,850 cycles. In the testbench
+a 32x33 job ends 1,813 cycles after its last write response and a 32x36 job 1,616 cycles after it (run r34). With
+``H1`` a multiple of 32 the end follows within a few cycles. The tile time is given in the specification (Throughput).
 
 ``IDLE`` is 1 when no job runs and no AXI4 burst is outstanding. The interrupt is
 ``irq = (DONE and IRQ_EN[0]) or (ERROR and IRQ_EN[1])``, a level that stays high until software clears the status
@@ -216,17 +221,23 @@ Requests that meet
 
 - ``START`` while ``BUSY`` is 1 is ignored, and the running job goes on unchanged.
 - A register write while ``BUSY`` is 1 takes effect in the register at once, and is used by the next job only.
-- ``STOP`` while a job runs ends issue of new bursts. The engine keeps ``rready`` and ``bready`` high, completes any
-  write burst already started with its strobes cleared, and waits for every outstanding response. Then ``BUSY``
-  falls and ``IDLE`` rises, with neither ``DONE`` nor ``ERROR`` set. ``STOP`` while no job runs has no effect.
+- ``STOP`` while a job runs ends issue of new bursts. No new burst, and no beat with strobes, is offered later than
+  8 ``clk`` edges after the ``STOP``'s first sample, or after the edge at which the port takes an error response. A
+  request or beat already offered stays until it is taken, as AXI4 requires. The engine keeps ``rready`` and
+  ``bready`` high, completes any write burst already started with its strobes cleared, and waits for every
+  outstanding response. Then ``BUSY`` falls and ``IDLE`` rises, with neither ``DONE`` nor ``ERROR`` set. ``STOP``
+  while no job runs has no effect.
 - An SLVERR or DECERR response, or a response with an ID other than ``AXI_ID``, stops the job in the same way as
-  ``STOP``. Once nothing is outstanding, ``ERROR`` and ``RD_ERR`` or ``WR_ERR`` (for the channel that saw it) rise,
-  ``BUSY`` falls and ``IDLE`` rises. A second error during the drain changes nothing more.
+  ``STOP``. A response with another ID counts as the response of its channel's oldest outstanding burst. Once nothing
+  is outstanding, ``ERROR`` and ``RD_ERR`` or ``WR_ERR`` (for the channel that saw it) rise together, ``BUSY`` falls
+  and ``IDLE`` rises. A second error during the drain changes nothing more.
+- An error response that the port takes within 8 ``clk`` edges of a ``STOP``'s first sample may end the job either
+  way, as stopped or with ``ERROR``. An error response later in the drain of a ``STOP`` is not reported, and the job
+  ends as stopped.
 - ``DONE`` or ``ERROR`` being cleared by a W1C write in the same cycle as the core sets it: the new event wins, and
   the bit stays set.
-- ``START`` and ``STOP`` in one write while no job runs: the job starts, and the ``STOP`` has no effect.
-- ``START`` and a W1C write in one write: the write clears the bits first, and then the job starts (which clears them
-  anyway).
+- ``START`` and ``STOP`` in one write while no job runs: the job starts, and the ``STOP`` has no effect. While a job
+  runs, the job stops and the ``START`` is ignored.
 - Two writes of the same command (``START``, ``STOP``, or a W1C of the same ``STATUS`` bit) in consecutive ``cfg_clk``
   cycles, which is possible because the port takes up to one write a cycle: they make one pulse two periods long, and
   the core acts on it once, at its first sample (Resets). Two ``START`` writes start one job, and a ``DONE`` or

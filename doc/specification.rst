@@ -171,14 +171,21 @@ One instance serves two cameras of 3840x2160 pixels at 30 frames per second. Lev
 has 60x34 + 30x17 + 15x9 + 8x5 = 2,725 tiles over levels 1 to 4, so the engine must finish 163,500 tiles a second,
 which is 7,266 core cycles a tile at 1.188 GHz. With eight lanes an iteration issues every 8 cycles, so the 64 patches
 of a tile with four iterations each take 2,048 cycles, and a tile takes about 2,100 cycles with the pipeline fill.
-The testbench measures the tile time in its sustained workload, with a 400-cycle read round trip and random
-back-pressure. A tile is complete in the cycle in which the AXI4 port carries the last byte of its output flow,
-because the vote writes its blocks only after every patch of the tile has retired. The figure ``tile_cycles`` is the
-mean interval between the completions of the level-1 tiles that are neither the first of their level nor the first of
-their row, taken over at least 32 such tiles (the workload, 384x128 pixels at level 1, has 44). The first tile of a
-row completes about 1,100 cycles later than the others, because its window moves by more than 32 pixels and its fill
-waits for the last patch of the tile before it. With that and the drain at each level, the mean over a whole job is
-higher, and the testbench reports it as ``job_tile_cycles``.
+The testbench measures the tile time in its sustained workload, with a read round trip of 400 cycles from the AR
+handshake to the first R beat and random back-pressure. A tile is complete in the cycle in which the AXI4 port carries
+the last byte of its output flow, because the vote writes its blocks only after every patch of the tile has retired.
+The figure ``tile_cycles`` is the mean interval between the completions of the level-1 tiles that are neither the
+first of their level nor the first of their row, taken over at least 32 such tiles.
+
+The workload is 384x128 pixels at level 1 and has 44 such tiles. Its target is the reference moved by
+``u = 2.5 + 1.5 (2y - H1) / H1`` and ``v = -1.25 + (2x - W1) / W1`` pixels, so the flow of level 1 lies in ``u`` 1.00
+to 3.98 and ``v`` -2.25 to -0.26, and no window within a row moves by more than 32 pixels from the tile before. A tile
+whose window moves farther waits for the last patch of the tile before it (Tile schedule) and completes about 1,100 to
+1,200 cycles later than the others. The first tile of a row always does. Within a row it happens wherever ``mu`` rises
+across 8 modulo 16 from one tile to the next, because ``wx`` then steps by 48 pixels. A uniform motion of
+``u = v = 7.5`` pixels on the workload's images steps 3 of the 44 windows by 48 pixels, and the testbench's workload
+run measures ``tile_cycles`` of 2,131 on it, against 2,050 on the workload (run r34). With these waits and the drain
+at each level, the mean over a whole job is higher, and the testbench reports it as ``job_tile_cycles``.
 
 Units
 -----
