@@ -657,9 +657,49 @@ the changed documents alone. Edges are counted as in the interface description (
        ``IDLE`` rises with a read being issued, and the ``START`` is taken. With another ``AXI_ID`` the new job ends
        with ``STATUS`` 0x1C (``ERROR``, ``RD_ERR``); with the same ``AXI_ID`` the fetch unit's assertion on read
        responses fires. The interface requires that ``STOP`` waits for every outstanding response and that ``IDLE``
-       means that no burst is outstanding. Releases 1.3 and 1.4 both have the defect.
+       means that no burst is outstanding. Release 1.3 and the layouts of runs r30 to r33 have the defect.
      - major
-     - None in release 1.4, whose fix in the metal layers is the edge detectors' alone. The drain's end must also wait
-       for a read request accepted at the same edge. Until a fix, software must not write ``START`` within a few
-       cycles of ``IDLE`` rising after a ``STOP``.
-     - Bench run ``stop_reset`` (scenario ``stop_sweep``), which fails; listed in ``signoff/pending``
+     - Release 1.4's fix of the stop and error paths (``eco/release_1_4/rtl_stop_paths.patch``): the read and write
+       managers end issue from the abort itself, an edge before their drain flag rises, so no request is taken at the
+       edge at which the drain can end. The window opened at every read that starts from a quiet port, not only at a
+       level's first read.
+     - Bench run ``stop_reset`` (scenario ``stop_sweep``, which first places the ``STOP`` one to three edges before
+       four reads that start from a quiet port, then sweeps it before level 3's first read) and the bench's bound on
+       issue after a ``STOP``; fault ``r14_drain_end_with_read_taken``
+   * - R60
+     - Found in release 1.4's RTL: after an error response, ``RD_ERR`` or ``WR_ERR`` rises at the first edge of the
+       drain, while ``ERROR`` waits for its end, so ``STATUS`` reads 0x11 or 0x21 through the drain. The interface
+       raises them together once nothing is outstanding.
+     - minor
+     - The sequencer holds the failing channel from the fault and sets ``RD_ERR`` or ``WR_ERR`` with ``ERROR`` at the
+       drain's end.
+     - Bench run ``read_error`` (``STATUS`` read back to back through the drain after SLVERR on read burst 3 and on
+       the first write response); fault ``r14_error_bits_at_fault``
+   * - R61
+     - Found in release 1.4's RTL: the read manager judges a response only when it leaves the R skid buffer. While
+       the fetch unit holds good beats there, an error beat behind them neither starts the drain nor ends issue, so 14
+       more bursts were issued after one error, and ``rready`` falls while the buffer is full.
+     - minor
+     - Each response is judged as the port takes it, so the drain starts at once and ``rready`` stays high.
+     - Bench runs ``write_error`` (SLVERR and a foreign ``RID`` on read burst 2, reads answered after 7 cycles) and
+       ``flat`` (SLVERR on beat 2 of a seam read with slow beats); the bench's bound on issue after an error response
+       and its check that ``rready`` and ``bready`` stay high; fault ``r14_read_error_judged_late``
+   * - R62
+     - Found in release 1.4's RTL: after a ``STOP`` or an error, the AR skid buffer keeps a request queued behind
+       the one on the port and sends it once ``arready`` returns, and the W skid buffer keeps a queued beat's strobes,
+       as does a beat pushed at the abort's edge.
+     - minor
+     - The AR buffer drops the queued request from the abort on, and the read manager counts it out. The W buffer
+       clears the strobes of a queued beat from the abort on, and beats pushed at the abort's edge are cleared too.
+     - Bench runs ``core_reset`` (``arready`` held low under an offered read across a ``STOP``) and ``done_race``
+       (``wready`` held low under an offered beat across a ``STOP``); faults ``r14_queued_read_kept`` and
+       ``r14_queued_beat_keeps_strobes``
+   * - R63
+     - Found in release 1.4's bench: release 1.3's macro models fail on a clock edge with no access once a macro has
+       been used, so scan shift after functional use, in which the macro clock gates pass every edge, fails at the
+       first shift edge although both modes are legal.
+     - minor
+     - The check leaves the models, which stay readable on their own, for a checker that the bench binds into each
+       macro model and that skips edges while ``scan_en`` is 1.
+     - Bench run ``cfg_reset`` (scenario ``config_start``: a job, 200 to 1,200 shift cycles with both clocks
+       running, both resets and another job); faults ``r14_macro_check_in_shift`` and ``macro_gate_stuck_enabled``

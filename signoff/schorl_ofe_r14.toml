@@ -152,6 +152,37 @@ patch = "tests/faults/r14_start_taken_in_drain.patch"
 build = "make r14-src"
 fails = "bench:run/write_error"
 
+# the stop and error paths' cases, each the defect that one part of the fix mends
+[[fault]]
+patch = "tests/faults/r14_drain_end_with_read_taken.patch"
+build = "make r14-src"
+fails = "bench:run/stop_reset"
+
+[[fault]]
+patch = "tests/faults/r14_error_bits_at_fault.patch"
+build = "make r14-src"
+fails = "bench:run/read_error"
+
+[[fault]]
+patch = "tests/faults/r14_read_error_judged_late.patch"
+build = "make r14-src"
+fails = "bench:run/write_error"
+
+[[fault]]
+patch = "tests/faults/r14_queued_read_kept.patch"
+build = "make r14-src"
+fails = "bench:run/core_reset"
+
+[[fault]]
+patch = "tests/faults/r14_queued_beat_keeps_strobes.patch"
+build = "make r14-src"
+fails = "bench:run/done_race"
+
+[[fault]]
+patch = "tests/faults/r14_macro_check_in_shift.patch"
+build = "make r14-src"
+fails = "bench:run/cfg_reset"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
