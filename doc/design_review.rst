@@ -699,7 +699,9 @@ the changed documents alone. Edges are counted as in the interface description (
        been used, so scan shift after functional use, in which the macro clock gates pass every edge, fails at the
        first shift edge although both modes are legal.
      - minor
-     - The check leaves the models, which stay readable on their own, for a checker that the bench binds into each
-       macro model and that skips edges while ``scan_en`` is 1.
+     - The models see no test pin, and sign-off reads each model on its own, so they cannot read ``scan_en``. Scan
+       shift runs at the tester's clock of about 100 MHz, and the models skip an edge that comes 5 ns or more after
+       the one before. The bench shifts at one ``clk`` edge in twelve. An idle edge in functional mode that follows
+       six or more idle cycles is not caught.
      - Bench run ``cfg_reset`` (scenario ``config_start``: a job, 200 to 1,200 shift cycles with both clocks
        running, both resets and another job); faults ``r14_macro_check_in_shift`` and ``macro_gate_stuck_enabled``

@@ -1,91 +1,102 @@
 --- a/tb/models/fakeram7_64x256.sv
 +++ b/tb/models/fakeram7_64x256.sv
-@@ -17,17 +17,6 @@
-       mem[i] = '0;
+@@ -18,14 +18,17 @@
    end
  
--  // Fail on a clock edge without an access once the macro has been used, because its clock gate is enabled by
+   // Fail on a clock edge without an access once the macro has been used, because its clock gate is enabled by
 -  // ce_in alone. Scan shift clocks the macro with ce_in held low and never uses it, so it is not checked there.
--  bit used = 0;
--
--  always @(posedge clk) begin
--    macro_clock_with_access: assert (ce_in === 1'b1 || !used)
--      else $error("%m: clock edge with ce_in %b, so the macro's clock gate passed an idle cycle", ce_in);
--    if (ce_in === 1'b1)
--      used <= 1'b1;
--  end
--
-   // write replaces the word, read is registered
++  // ce_in alone. The gate passes every edge in scan shift, which runs at the tester's clock of about 100 MHz, so an
++  // edge 5 ns or more after the one before is not checked. The model sees no test pin.
+   bit used = 0;
++  realtime last_edge = 0.0;
+ 
    always @(posedge clk) begin
-     if (ce_in && we_in)
+-    macro_clock_with_access: assert (ce_in === 1'b1 || !used)
++    macro_clock_with_access: assert (ce_in === 1'b1 || !used || $realtime - last_edge >= 5.0)
+       else $error("%m: clock edge with ce_in %b, so the macro's clock gate passed an idle cycle", ce_in);
+     if (ce_in === 1'b1)
+       used <= 1'b1;
++    last_edge = $realtime;
+   end
+ 
+   // write replaces the word, read is registered
 --- a/tb/models/fakeram_256x128.sv
 +++ b/tb/models/fakeram_256x128.sv
-@@ -17,17 +17,6 @@
-       mem[i] = '0;
+@@ -18,14 +18,17 @@
    end
  
--  // Fail on a clock edge without an access once the macro has been used, because its clock gate is enabled by
+   // Fail on a clock edge without an access once the macro has been used, because its clock gate is enabled by
 -  // ce_in alone. Scan shift clocks the macro with ce_in held low and never uses it, so it is not checked there.
--  bit used = 0;
--
--  always @(posedge clk) begin
--    macro_clock_with_access: assert (ce_in === 1'b1 || !used)
--      else $error("%m: clock edge with ce_in %b, so the macro's clock gate passed an idle cycle", ce_in);
--    if (ce_in === 1'b1)
--      used <= 1'b1;
--  end
--
-   // write or read a word
++  // ce_in alone. The gate passes every edge in scan shift, which runs at the tester's clock of about 100 MHz, so an
++  // edge 5 ns or more after the one before is not checked. The model sees no test pin.
+   bit used = 0;
++  realtime last_edge = 0.0;
+ 
    always @(posedge clk) begin
-     if (ce_in && we_in)
+-    macro_clock_with_access: assert (ce_in === 1'b1 || !used)
++    macro_clock_with_access: assert (ce_in === 1'b1 || !used || $realtime - last_edge >= 5.0)
+       else $error("%m: clock edge with ce_in %b, so the macro's clock gate passed an idle cycle", ce_in);
+     if (ce_in === 1'b1)
+       used <= 1'b1;
++    last_edge = $realtime;
+   end
+ 
+   // write or read a word
 --- a/tb/models/fakeram_256x64.sv
 +++ b/tb/models/fakeram_256x64.sv
-@@ -17,17 +17,6 @@
-       mem[i] = '0;
+@@ -18,14 +18,17 @@
    end
  
--  // Fail on a clock edge without an access once the macro has been used, because its clock gate is enabled by
+   // Fail on a clock edge without an access once the macro has been used, because its clock gate is enabled by
 -  // ce_in alone. Scan shift clocks the macro with ce_in held low and never uses it, so it is not checked there.
--  bit used = 0;
--
--  always @(posedge clk) begin
--    macro_clock_with_access: assert (ce_in === 1'b1 || !used)
--      else $error("%m: clock edge with ce_in %b, so the macro's clock gate passed an idle cycle", ce_in);
--    if (ce_in === 1'b1)
--      used <= 1'b1;
--  end
--
-   // write or read a word
++  // ce_in alone. The gate passes every edge in scan shift, which runs at the tester's clock of about 100 MHz, so an
++  // edge 5 ns or more after the one before is not checked. The model sees no test pin.
+   bit used = 0;
++  realtime last_edge = 0.0;
+ 
    always @(posedge clk) begin
-     if (ce_in && we_in)
+-    macro_clock_with_access: assert (ce_in === 1'b1 || !used)
++    macro_clock_with_access: assert (ce_in === 1'b1 || !used || $realtime - last_edge >= 5.0)
+       else $error("%m: clock edge with ce_in %b, so the macro's clock gate passed an idle cycle", ce_in);
+     if (ce_in === 1'b1)
+       used <= 1'b1;
++    last_edge = $realtime;
+   end
+ 
+   // write or read a word
 --- a/tb/models/fakeregfile_128x64.sv
 +++ b/tb/models/fakeregfile_128x64.sv
-@@ -20,25 +20,6 @@
-       mem[i] = '0;
+@@ -21,22 +21,27 @@
    end
  
--  // Fail on a port clock edge without an access once the port has been used, because each port's clock gate is
+   // Fail on a port clock edge without an access once the port has been used, because each port's clock gate is
 -  // enabled by that port's enable alone. Scan shift clocks both ports with the enables held low and never uses them.
--  bit written = 0;
--  bit read = 0;
--
--  always @(posedge wclk) begin
--    write_clock_with_access: assert (wen_in === 1'b1 || !written)
--      else $error("%m: write clock edge with wen_in %b, so the write port's gate passed an idle cycle", wen_in);
--    if (wen_in === 1'b1)
--      written <= 1'b1;
--  end
--
--  always @(posedge rclk) begin
--    read_clock_with_access: assert (ren_in === 1'b1 || !read)
--      else $error("%m: read clock edge with ren_in %b, so the read port's gate passed an idle cycle", ren_in);
--    if (ren_in === 1'b1)
--      read <= 1'b1;
--  end
--
-   // write through the bit mask
++  // enabled by that port's enable alone. Both gates pass every edge in scan shift, which runs at the tester's clock
++  // of about 100 MHz, so an edge 5 ns or more after the one before is not checked. The model sees no test pin.
+   bit written = 0;
+   bit read = 0;
++  realtime last_write_edge = 0.0;
++  realtime last_read_edge = 0.0;
+ 
    always @(posedge wclk) begin
-     if (wen_in)
+-    write_clock_with_access: assert (wen_in === 1'b1 || !written)
++    write_clock_with_access: assert (wen_in === 1'b1 || !written || $realtime - last_write_edge >= 5.0)
+       else $error("%m: write clock edge with wen_in %b, so the write port's gate passed an idle cycle", wen_in);
+     if (wen_in === 1'b1)
+       written <= 1'b1;
++    last_write_edge = $realtime;
+   end
+ 
+   always @(posedge rclk) begin
+-    read_clock_with_access: assert (ren_in === 1'b1 || !read)
++    read_clock_with_access: assert (ren_in === 1'b1 || !read || $realtime - last_read_edge >= 5.0)
+       else $error("%m: read clock edge with ren_in %b, so the read port's gate passed an idle cycle", ren_in);
+     if (ren_in === 1'b1)
+       read <= 1'b1;
++    last_read_edge = $realtime;
+   end
+ 
+   // write through the bit mask
 --- a/tb/ofe_axi_mem.sv
 +++ b/tb/ofe_axi_mem.sv
 @@ -36,12 +36,14 @@
@@ -399,7 +410,31 @@
  
    // Interior level-1 tiles that the tile time must be measured over
    localparam int MIN_TILE_SAMPLES = 32;
-@@ -302,6 +303,34 @@
+@@ -230,13 +231,21 @@
+   realtime     irq_rise_time = -1.0;
+ 
+   // Generate clk and cfg_clk with cfg_clk rising on every second rising edge of clk
++  // For scan shift the generator passes one rising edge in twelve, for the tester's clock of about 100 MHz, and
++  // keeps every edge on the core clock's grid.
++  bit shift_clock = 0;
++  int edge_count = 0;
++
+   initial begin
+     if ($value$plusargs("period_ns=%f", period_ns) == 0)
+       period_ns = 0.842;
+     forever begin
+       #(period_ns / 2.0);
+-      clk = 1;
+-      cfg_clk = !cfg_clk;
++      if (!shift_clock || edge_count % 12 == 0) begin
++        clk = 1;
++        cfg_clk = !cfg_clk;
++      end
++      edge_count++;
+       #(period_ns / 2.0);
+       clk = 0;
+     end
+@@ -302,6 +311,34 @@
                       s_axil_awready, s_axil_wready, s_axil_bvalid, s_axil_arready, s_axil_rvalid));
    end
  
@@ -434,7 +469,7 @@
    // Wait for clock edges, then move off the edge so that drives never race the design's flops
    task automatic cfg_cycles(input int count);
      repeat (count) @(posedge cfg_clk);
-@@ -313,6 +342,14 @@
+@@ -313,6 +350,14 @@
      #(skew);
    endtask
  
@@ -449,7 +484,7 @@
    function automatic void fail(input string message);
      errors++;
      $display("ERROR %t: %s", $realtime, message);
-@@ -1001,6 +1038,7 @@
+@@ -1001,6 +1046,7 @@
      status_expect(STATUS_BITS, ERROR | RD_ERR | IDLE, "STATUS after a configuration reset alone, ERROR and RD_ERR kept");
  
      check_defaults("after a configuration reset alone with ERROR set");
@@ -457,7 +492,7 @@
    endtask
  
    // Configuration reset in mid-job and at the job's last write response
-@@ -1383,6 +1421,7 @@
+@@ -1383,6 +1429,7 @@
      u_memory.fail_writes_after_error = 1;
      run_failing_job("read error", RD_ERR);
      run_job_after_error("read error");
@@ -465,7 +500,7 @@
    endtask
  
    // SLVERR on a write, a read response with a foreign ID, then a clean job
-@@ -1443,6 +1482,7 @@
+@@ -1443,6 +1490,7 @@
          if (delta[i] < delta[j] && !done[i] && done[j])
            fail($sformatf("DONE cleared by a W1C %0d cycles after the end but kept by one %0d cycles after", delta[i],
                           delta[j]));
@@ -473,7 +508,7 @@
    endtask
  
    // Put a scenario that follows another in the same run on a known footing
-@@ -1612,6 +1652,7 @@
+@@ -1612,6 +1660,7 @@
      status_expect(STATUS_BITS, IDLE, "STOP as the first write after a configuration reset");
      if (u_memory.masked_written == u_memory.masked_total)
        fail("every flow byte written before the STOP, so the STOP shows nothing");
@@ -481,7 +516,7 @@
    endtask
  
    // A START as the first write after cfg_rst_n, with every register at its reset value, and STARTs cut by cfg_rst_n
-@@ -1691,6 +1732,7 @@
+@@ -1691,6 +1740,7 @@
      reg_expect(CTRL, 32'hFFFF_FFFF, 0, "CTRL after a START cut between its address and its data");
      reg_expect(IRQ_EN, 32'hFFFF_FFFF, 32'h1, "IRQ_EN after a START cut between its address and its data");
      check_defaults("after a START cut between its address and its data", 1);
@@ -489,7 +524,7 @@
    endtask
  
    // Send writes to CTRL back to back, one a cfg_clk cycle, and check that the port took them so
-@@ -1805,6 +1847,7 @@
+@@ -1805,6 +1855,7 @@
      int response;
      bit taken;
      other_id = axi_id ^ 4'h5;
@@ -497,7 +532,7 @@
  
      // Place the STOP across the end of level 4, where the sequencer sizes and counts level 3. An unstopped pass finds
      // the first read request of level 3, once every write of level 4 is answered, and the STOP is swept over the 32
-@@ -1833,6 +1876,132 @@
+@@ -1833,6 +1884,132 @@
      reg_write(CTRL, control(axi_id, 0));
    endtask
  
@@ -630,7 +665,7 @@
    // Replay the job until level 3 requests its first read, and give that edge and the edge of level 4's last write
    // response, counted from the START's data beat
    task automatic find_level_request(input int unsigned memory_stream, input int unsigned register_stream,
-@@ -1923,6 +2092,366 @@
+@@ -1923,6 +2100,369 @@
          check_flows("job started after a write error");
        end
      end
@@ -952,7 +987,8 @@
 +    restart_scenario();
 +    run_clean_job("job before scan shift");
 +    shift_cycles = scenario_random(200, 1200);
-+    $display("%s: scan shift of %0d cycles after the job, with random scan data", test_name, shift_cycles);
++    $display("%s: scan shift of %0d cycles at one clk edge in twelve after the job, with random scan data", test_name,
++             shift_cycles);
 +
 +    // Hold the memory side in reset, since shift moves the port registers as data
 +    memory_rst_n = 0;
@@ -961,12 +997,14 @@
 +    #(period_ns * 0.3);
 +    test_mode = 1;
 +    scan_en = 1;
++    shift_clock = 1;
 +    repeat (shift_cycles) begin
 +      @(posedge clk);
 +      #(skew);
 +      scan_in = 16'(scenario_random(0, 65535));
 +    end
 +    #(period_ns * 0.2);
++    shift_clock = 0;
 +    scan_en = 0;
 +    test_mode = 0;
 +    scan_in = '0;
@@ -997,7 +1035,7 @@
    endtask
  
    function automatic void split_tests(input string list);
-@@ -1957,6 +2486,7 @@
+@@ -1957,6 +2497,7 @@
      u_register_port.skew = skew;
      u_memory.rng = 32'h9E37_79B9 ^ (seed * 32'h0101_0101);
      u_register_port.rng = 32'h7F4A_7C15 ^ (seed * 32'h0011_0011);
@@ -1005,35 +1043,3 @@
      u_memory.read_latency = read_latency;
      u_memory.stall_percent = stall_percent;
      u_register_port.stall_percent = stall_percent;
-@@ -2016,3 +2546,31 @@
-   end
- 
- endmodule
-+
-+// Macro clock check
-+
-+// Fail on a macro port's clock edge without an access once the port has been used, because the port's clock gate is
-+// enabled by its access alone. The gates pass every edge while scan_en is 1, so edges in scan shift are not checked,
-+// even after functional use. The check is bound into the macro models, which stay readable on their own.
-+module macro_clock_check (
-+  input logic clk,
-+  input logic access,
-+  input logic scan_en
-+);
-+
-+  bit used = 0;
-+
-+  always @(posedge clk) begin
-+    macro_clock_with_access: assert (access === 1'b1 || !used || scan_en === 1'b1)
-+      else $error("%m: clock edge with access %b, so the macro's clock gate passed an idle cycle", access);
-+    if (access === 1'b1)
-+      used <= 1'b1;
-+  end
-+
-+endmodule
-+
-+bind fakeram_256x128 macro_clock_check u_clock_check (.clk(clk), .access(ce_in), .scan_en(schorl_ofe_tb.scan_en));
-+bind fakeram7_64x256 macro_clock_check u_clock_check (.clk(clk), .access(ce_in), .scan_en(schorl_ofe_tb.scan_en));
-+bind fakeram_256x64 macro_clock_check u_clock_check (.clk(clk), .access(ce_in), .scan_en(schorl_ofe_tb.scan_en));
-+bind fakeregfile_128x64 macro_clock_check u_write_check (.clk(wclk), .access(wen_in), .scan_en(schorl_ofe_tb.scan_en));
-+bind fakeregfile_128x64 macro_clock_check u_read_check (.clk(rclk), .access(ren_in), .scan_en(schorl_ofe_tb.scan_en));
