@@ -17,7 +17,7 @@ FUNC_SDC := constraints/func.sdc
 FLOW_SETTINGS ?=
 export FLOW_SETTINGS
 FLOW_COMMON := flow/common.tcl flow/settings.tcl $(FLOW_SETTINGS)
-SETTINGS_ARGS := --settings flow/settings.tcl $(if $(FLOW_SETTINGS),--settings $(FLOW_SETTINGS))
+SETTINGS_ARGS := --settings flow/settings.tcl $(foreach settings,$(FLOW_SETTINGS),--settings $(settings))
 # the specification's outline targets that the floorplan check holds a layout to
 FLOORPLAN_TARGETS ?=
 

@@ -39,8 +39,14 @@ global_route -start_incremental
 # repair the test controls' trees
 # The functional constraints hold scan_en and test_mode constant, which hides the slew on their nets from repair,
 # while sign-off checks the slew of every net in both modes
+# A layout's settings can keep a margin on these trees, whose new buffers are placed on the global router's estimate
+# of the wires that they drive.
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design
+if {$eco_test_slew_margin > 0} {
+  repair_design -slew_margin $eco_test_slew_margin
+} else {
+  repair_design
+}
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_design
 repair_timing -setup -setup_margin $eco_setup_margin

@@ -145,10 +145,15 @@ set eco_hold_floor 11.5
 set eco_hold_guard 1.0
 set eco_hold_uncertainty 8.0
 set eco_macro_hold_guard 5.0
+# Percent of the slew limit that the repair of the test controls' trees keeps in hand; none unless a layout's own
+# settings ask for it
+set eco_test_slew_margin 0
 
-# derivative layouts
-# A derivative of the block names a file of its own floorplan settings in FLOW_SETTINGS. Read last, its values take
-# the place of the block's above; the block itself sets none.
-if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
-  source $::env(FLOW_SETTINGS)
+# derivative layouts and later releases
+# A derivative of the block or a later release names files of its own settings in FLOW_SETTINGS. Read last and in
+# order, their values take the place of the block's above; the block itself sets none.
+if {[info exists ::env(FLOW_SETTINGS)]} {
+  foreach settings_file $::env(FLOW_SETTINGS) {
+    source $settings_file
+  }
 }

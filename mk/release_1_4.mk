@@ -27,11 +27,14 @@ $(R14_SRC)/applied: $(R14_BUILD)/src.inputs
 	touch $@
 
 # run the flow on release 1.4's RTL for each layout
-# The derivative reads its own floorplan settings after the block's, so every call names them.
-R14_BLOCK_VARS := DESIGN=$(R14_DESIGN) BUILD=$(R14_BLOCK) LAYOUT=$(R14_BLOCK) SIGNOFF_CONFIG=signoff/schorl_ofe_r14.toml \
+# The derivative reads its own floorplan settings after the block's, and each layout release 1.4's settings last, so
+# every call names them.
+R14_SETTINGS := eco/release_1_4/settings.tcl
+R14_BLOCK_VARS := DESIGN=$(R14_DESIGN) BUILD=$(R14_BLOCK) LAYOUT=$(R14_BLOCK) FLOW_SETTINGS=$(R14_SETTINGS) \
+  SIGNOFF_CONFIG=signoff/schorl_ofe_r14.toml \
   SIGNOFF_OUT=build/signoff/r14_block SPARE_USED=
 R14_COMPACT_VARS := DESIGN=$(R14_COMPACT_DESIGN) BUILD=$(R14_COMPACT) LAYOUT=$(R14_COMPACT) \
-  FLOW_SETTINGS=compact/settings.tcl SIGNOFF_CONFIG=signoff/schorl_ofe_compact_r14.toml \
+  FLOW_SETTINGS="compact/settings.tcl $(R14_SETTINGS)" SIGNOFF_CONFIG=signoff/schorl_ofe_compact_r14.toml \
   SIGNOFF_OUT=build/signoff/r14_compact FLOORPLAN_TARGETS="--utilization-target 0.65 --die-max 35600" SPARE_USED=
 R14_VIEW_FILES := schorl_ofe.lef schorl_ofe_ss.lib schorl_ofe_ff.lib schorl_ofe_spares.txt
 
