@@ -410,7 +410,7 @@
  
    // Interior level-1 tiles that the tile time must be measured over
    localparam int MIN_TILE_SAMPLES = 32;
-@@ -230,13 +231,21 @@
+@@ -230,24 +231,38 @@
    realtime     irq_rise_time = -1.0;
  
    // Generate clk and cfg_clk with cfg_clk rising on every second rising edge of clk
@@ -434,7 +434,26 @@
        #(period_ns / 2.0);
        clk = 0;
      end
-@@ -302,6 +311,34 @@
+   end
+ 
+-  // Check that outputs move only on clk edges, or as a reset asserts, since every port is registered
++  // test_mode is static and reaches the ports' handshake gates directly, so after scan shift, with the registers
++  // behind those gates holding shifted data, an output may move at the instant that test_mode changes
++  realtime test_mode_time = -1.0;
++
++  // Check that outputs move only on clk edges, as a reset asserts or as test_mode changes, since every port is
++  // registered
+   function automatic void check_output_time(input string port);
+     realtime phase;
+     phase = $realtime - period_ns / 2.0;
+     phase = phase - period_ns * $floor(phase / period_ns + 0.5);
+-    if ($realtime > period_ns && $realtime != reset_time && (phase > 0.001 || phase < -0.001))
++    if ($realtime > period_ns && $realtime != reset_time && $realtime != test_mode_time &&
++        (phase > 0.001 || phase < -0.001))
+       fail($sformatf("%s output moved between clock edges, so it follows an input through logic", port));
+   endfunction
+ 
+@@ -302,6 +317,34 @@
                       s_axil_awready, s_axil_wready, s_axil_bvalid, s_axil_arready, s_axil_rvalid));
    end
  
@@ -469,7 +488,7 @@
    // Wait for clock edges, then move off the edge so that drives never race the design's flops
    task automatic cfg_cycles(input int count);
      repeat (count) @(posedge cfg_clk);
-@@ -313,6 +350,14 @@
+@@ -313,6 +356,14 @@
      #(skew);
    endtask
  
@@ -484,7 +503,7 @@
    function automatic void fail(input string message);
      errors++;
      $display("ERROR %t: %s", $realtime, message);
-@@ -1001,6 +1046,7 @@
+@@ -1001,6 +1052,7 @@
      status_expect(STATUS_BITS, ERROR | RD_ERR | IDLE, "STATUS after a configuration reset alone, ERROR and RD_ERR kept");
  
      check_defaults("after a configuration reset alone with ERROR set");
@@ -492,7 +511,7 @@
    endtask
  
    // Configuration reset in mid-job and at the job's last write response
-@@ -1383,6 +1429,7 @@
+@@ -1383,6 +1435,7 @@
      u_memory.fail_writes_after_error = 1;
      run_failing_job("read error", RD_ERR);
      run_job_after_error("read error");
@@ -500,7 +519,7 @@
    endtask
  
    // SLVERR on a write, a read response with a foreign ID, then a clean job
-@@ -1443,6 +1490,7 @@
+@@ -1443,6 +1496,7 @@
          if (delta[i] < delta[j] && !done[i] && done[j])
            fail($sformatf("DONE cleared by a W1C %0d cycles after the end but kept by one %0d cycles after", delta[i],
                           delta[j]));
@@ -508,7 +527,7 @@
    endtask
  
    // Put a scenario that follows another in the same run on a known footing
-@@ -1612,6 +1660,7 @@
+@@ -1612,6 +1666,7 @@
      status_expect(STATUS_BITS, IDLE, "STOP as the first write after a configuration reset");
      if (u_memory.masked_written == u_memory.masked_total)
        fail("every flow byte written before the STOP, so the STOP shows nothing");
@@ -516,7 +535,7 @@
    endtask
  
    // A START as the first write after cfg_rst_n, with every register at its reset value, and STARTs cut by cfg_rst_n
-@@ -1691,6 +1740,7 @@
+@@ -1691,6 +1746,7 @@
      reg_expect(CTRL, 32'hFFFF_FFFF, 0, "CTRL after a START cut between its address and its data");
      reg_expect(IRQ_EN, 32'hFFFF_FFFF, 32'h1, "IRQ_EN after a START cut between its address and its data");
      check_defaults("after a START cut between its address and its data", 1);
@@ -524,7 +543,7 @@
    endtask
  
    // Send writes to CTRL back to back, one a cfg_clk cycle, and check that the port took them so
-@@ -1805,6 +1855,7 @@
+@@ -1805,6 +1861,7 @@
      int response;
      bit taken;
      other_id = axi_id ^ 4'h5;
@@ -532,7 +551,7 @@
  
      // Place the STOP across the end of level 4, where the sequencer sizes and counts level 3. An unstopped pass finds
      // the first read request of level 3, once every write of level 4 is answered, and the STOP is swept over the 32
-@@ -1833,6 +1884,132 @@
+@@ -1833,6 +1890,132 @@
      reg_write(CTRL, control(axi_id, 0));
    endtask
  
@@ -665,7 +684,7 @@
    // Replay the job until level 3 requests its first read, and give that edge and the edge of level 4's last write
    // response, counted from the START's data beat
    task automatic find_level_request(input int unsigned memory_stream, input int unsigned register_stream,
-@@ -1923,6 +2100,369 @@
+@@ -1923,6 +2106,371 @@
          check_flows("job started after a write error");
        end
      end
@@ -995,6 +1014,7 @@
 +    u_register_port.scan_shift = 1;
 +    @(posedge clk);
 +    #(period_ns * 0.3);
++    test_mode_time = $realtime;
 +    test_mode = 1;
 +    scan_en = 1;
 +    shift_clock = 1;
@@ -1006,6 +1026,7 @@
 +    #(period_ns * 0.2);
 +    shift_clock = 0;
 +    scan_en = 0;
++    test_mode_time = $realtime;
 +    test_mode = 0;
 +    scan_in = '0;
 +
@@ -1035,7 +1056,7 @@
    endtask
  
    function automatic void split_tests(input string list);
-@@ -1957,6 +2497,7 @@
+@@ -1957,6 +2505,7 @@
      u_register_port.skew = skew;
      u_memory.rng = 32'h9E37_79B9 ^ (seed * 32'h0101_0101);
      u_register_port.rng = 32'h7F4A_7C15 ^ (seed * 32'h0011_0011);
