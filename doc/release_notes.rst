@@ -15,24 +15,31 @@ release 1.4 they follow their pulses through the reset, and that ``START`` is ta
 the core is in reset is still lost, and the SoC must hold ``rst_n`` low 5,052 ps past the fall of ``cfg_rst_n``
 (review rows R51 to R58). ``ID`` at 0x01C reads 0x00FE0104.
 
-The same fix is made in the metal layers of both released layouts, release 1.3's block and the compact derivative.
-Each layout's spare cells carry the change, which is routed in M1 to M4 and the vias V1 to V3 alone. M5 to M9, V4 to
-V8, the base layers, ports, pins, outline and clock tree of each layout stay as released, and each layout's own
-sign-off configuration holds it to that in its frozen check (``signoff/schorl_ofe_r14.toml`` for the block,
-``signoff/schorl_ofe_compact_r14.toml`` for the derivative). The RTL change is a pair of patches in
-``eco/release_1_4``, which the build applies to a copy of the frozen sources after release 1.3's (``make
-r14-src``). The build targets are in ``mk/release_1_4.mk``. ``make r14`` and ``make r14-compact`` build the fixed
-layouts in ``build/r14_block`` and ``build/r14_compact``, ``make r14-signoff THREADS=4`` signs off the block and
-``make r14-compact-signoff THREADS=4`` the derivative, and ``make r14-release-views`` and ``make
+Release 1.4 also fixes the stop and error paths of the AXI4 manager (review rows R59 to R62):
+
+- The read and write managers end issue at the core's abort of the job, at the edge at which the drain starts, so the
+  drain no longer ends while the read manager takes a request, and ``IDLE`` rises only with nothing outstanding.
+- ``RD_ERR`` and ``WR_ERR`` rise with ``ERROR`` at the end of the drain, not at the error response.
+- Each read response is judged as the port takes it, so an error response ends issue within one edge, behind
+  read data that the fetch unit has not yet consumed, and ``rready`` stays high through the drain.
+- At the abort, a read request queued in the request buffer behind one that the port holds is dropped and counted
+  out, and a queued write beat has its strobes cleared.
+
+The RTL changes are patches in ``eco/release_1_4``, which the build applies to a copy of the frozen sources after
+release 1.3's (``make r14-src``). They reach the managers' skid buffers and status registers, so both layouts are new
+runs of the flow on release 1.4's RTL: the block with the block's settings and the compact derivative with its own,
+each with release 1.4's settings (``eco/release_1_4/settings.tcl``, a slew margin on the test controls' trees) and
+with its signal pins copied from the released LEF of the same die. Each layout's sign-off configuration holds its
+ports, pins and outline to release 1.3's layout of the same die in its frozen check
+(``signoff/schorl_ofe_r14.toml`` for the block, ``signoff/schorl_ofe_compact_r14.toml`` for the derivative). The
+build targets are in ``mk/release_1_4.mk``: ``make r14`` and ``make r14-compact`` build the layouts in
+``build/r14_block`` and ``build/r14_compact``, ``make r14-signoff THREADS=4`` and ``make r14-compact-signoff
+THREADS=4`` sign them off with the project's checks, and ``make r14-release-views`` and ``make
 r14-compact-release-views`` copy the views into ``views/release_1_4/block`` and ``views/release_1_4/compact``.
 
-The record runs r30 (block) and r31 (compact derivative), at commit ccd322d, ended in ``SIGNOFF PASS`` with 31
-checks passed and nothing pending, and the project's checks of each routed layout passed in the same runs (the
-record of runs r30 and r31). The release runs r32 (block) and r33 (derivative), in clean clones of commit 7f9ea0c,
-rebuilt both layouts equal to r30's and r31's, ended in ``SIGNOFF PASS`` with 31 checks passed under the release
-bars, and the project's checks passed in them (the record of runs r32 and r33). Those runs left the bench's
-``stop_sweep`` scenario out. It now runs in bench run ``stop_reset`` of both layouts and fails (R59), so release 1.4
-is not signed off, and the misses stand in ``signoff/pending``.
+Release 1.4's bench runs the ``stop_sweep`` scenario in bench run ``stop_reset`` and adds tests of each fixed path
+(R59 to R63); six deliberate defects undo the fixes one by one. The record runs r35 (block) and r36 (compact
+derivative), at commit b9ad972, are given in the record of runs r35 and r36. Release 1.4 is not signed off: no run of either layout has yet ended in ``SIGNOFF PASS``.
 
 .. list-table::
    :header-rows: 1
@@ -40,48 +47,38 @@ is not signed off, and the misses stand in ``signoff/pending``.
    * - Figure
      - Block
      - Compact derivative
-   * - Record run and commit; release run and commit
-     - r30, ccd322d; r32, 7f9ea0c
-     - r31, ccd322d; r33, 7f9ea0c
+   * - Record run and commit
+     - r35, b9ad972
+     - r36, d2845f7
    * - Sign-off result and checks passed
-     - ``SIGNOFF PASS``, 31 passed
-     - ``SIGNOFF PASS``, 31 passed
-   * - Frozen check (cells added, removed, resized and moved; nets rerouted)
-     - 0, 0, 0, 0; 22 nets; M5 to M9, V4 to V8, base layers, pins, outline and clock tree unchanged
-     - 0, 0, 0, 0; 24 nets; the same layers and items unchanged
-   * - Spares used
-     - 6 (``g001``, ``g003``, ``g004``), and two pins of release 1.3's ORs moved onto ties
-     - 8 (``g000``, ``g001``, ``g003``, ``g004``)
+     - not read: run r35 had not ended when these notes were written
+     - ``SIGNOFF FAIL``: every check passed but rebuilt, whose committed Liberty views were those of the run before; with the new views committed, rebuilt and frozen passed in a run of their own
+   * - Frozen check: ports, pins and outline of release 1.3's layout of the same die
+     - not read: run r35 had not ended when these notes were written
+     - passed (4 of 4)
    * - Setup and hold, func and shift, SS, TT and FF, 5% OCV
-     - +29.0 ps, +12.9 ps (as release 1.3)
-     - +34.0 ps, +12.1 ps (as r28)
-   * - The fix's own worst paths (setup at SS, hold at FF)
-     - +277.0 ps, +35.0 ps (``start_seen``)
-     - +361.7 ps, +32.5 ps (``clear_done_seen``)
+     - flow: setup +13.0 ps, hold +13.0 ps; sign-off not read: run r35 had not ended when these notes were written
+     - setup +23.0 ps, hold +12.3 ps (estimate where a path meets a macro)
    * - Power on the workload, typical corner
-     - 69.2 mW
-     - 69.8 mW
+     - not read: run r35 had not ended when these notes were written
+     - 69.1 mW (estimate)
    * - Static IR drop, VDD and VSS
-     - 1.47%, 1.83%
-     - 1.86%, 1.69%
+     - not read: run r35 had not ended when these notes were written
+     - passed; figures not read
    * - Coverage of the RTL by the bench
-     - 99.4% of lines, 97.6% of branches
-     - 99.4% of lines, 97.6% of branches
+     - not read: run r35 had not ended when these notes were written
+     - passed; figures not read
    * - Mutants caught
-     - 27 of 30, 16 of 20 in control logic
-     - 27 of 30, 16 of 20 in control logic
+     - not read: run r35 had not ended when these notes were written
+     - passed; six survivors listed
    * - Deliberate defects caught
-     - 13 of 13
-     - 13 of 13
-   * - Equivalence of the fixed netlist with release 1.4's RTL
-     - proved register by register (mode strict)
-     - proved register by register (mode strict)
+     - not read: run r35 had not ended when these notes were written
+     - 19 of 19
+   * - Synthesized cells
+     - 66,504 (the same RTL)
+     - 66,504
 
-The difference of each released layout from release 1.4's RTL, swept over every compare point, is the same 10 points
-on every run: the D inputs of the four edge detectors and of the read data bits 0 to 2 in the response buffer. The
-record of runs r30 and r31 gives the fix, its routing stage and its trials, and the integration notes for release 1.4
-what changes for the SoC. Release 1.4's bench also found a defect that releases 1.3 and 1.4 share and that release
-1.4 does not fix (review row R59, Known weaknesses).
+The integration notes for release 1.4 give what changes for the SoC and its software.
 
 Compact derivative
 ------------------
@@ -536,26 +533,26 @@ The README's open items give each of these in one line, in the same order and gr
 Release 1.4
 ~~~~~~~~~~~
 
-- A ``STOP`` first sampled two edges before a level's first read request, followed at once by ``START``, ends the
-  drain while that read is being issued, so ``IDLE`` rises with a burst outstanding and the next job ends with
-  ``STATUS`` 0x1C (R59). Releases 1.3 and 1.4 share the defect, and release 1.4 does not fix it. The bench's
-  ``stop_sweep`` scenario, in bench run ``stop_reset``, finds it and fails, so release 1.4 is not signed off.
 - No bench run reads ``STATUS`` in the ``cfg_clk`` cycle after ``rst_n`` falls (R53), writes one command in two
   consecutive cycles (R54), or holds a write behind two waiting responses as ``cfg_rst_n`` falls (R55). The corner in
   which both pins fall in the setup window of one edge is not simulated (R51, R52, R57). No pulse from the register
   port can be first sampled in the sequencer's sizing state, so a ``STOP`` there is not tried. The interface gives no
   outcome for a job of image size 0, and the bench checks only that the port answers and that a core reset recovers.
-- Each edge detector's old OR or NAND stays in place with no load, and in the block release 1.3's ORs of ``ID`` bits
-  0 and 1 pass their data bits with one input tied low.
-- The fixed layouts' LEFs list the supply pins first, because their final databases are read from the spliced DEF.
-- The wire cut takes two wire pieces that meet only through a pin's shape as apart and would stop there, which
-  neither layout met. Wires are held 20 um around the changed pins, and a route outside that window stops the stage.
+  In that job the reciprocal unit's own assertion fails in the simulator (nine times), which the bench does not judge.
+- A ``STOP`` and a ``START`` written over the register port reach the core an even number of ``clk`` edges apart, so
+  of the four reads from a quiet port before which the bench places a ``STOP``, two are tried two edges ahead and the
+  job's first read and the first seam read one and three edges ahead. The ``stop_sweep`` scenario covers two edges
+  ahead of level 3's first read.
+- A bench run ends 32 cycles after its first error, so on a faulty design a later variant of the same scenario (the
+  write error of ``read_error``'s drain test, the foreign ``RID`` of ``write_error``'s) is not reached. The bench's
+  bound on issue reopens at a ``START`` that the core may ignore, which can only pass more.
+- The macro models skip any idle clock edge that comes 5 ns or more after the one before, so that scan shift at the
+  tester's clock passes, and an idle edge in functional mode after six or more idle cycles is not caught (R63).
 - Release 1.3's block and the derivative were rebuilt at head and matched their release checksums, but their own
   sign-off configurations were not run again at head.
-- CI's four lanes took 15 min 59 s in a dry run on a clean clone while release 1.4's function run still failed
-  early, and 22 min 36 s at commit 7f9ea0c with every step passing, on a machine that ran two release runs and a
-  sign-off beside it. Release 1.4's function run bounds it (22 min 16 s there), and no dry run was timed on an idle
-  machine.
+- CI's four lanes passed 28 of 28 steps in a dry run on a clean clone of commit d7de88e, in 26 min 7 s, while the
+  two record sign-offs ran beside it. Release 1.4's function run bounds it (25 min 42 s), since its mutants now run
+  the new scenarios, and no dry run was timed on an idle machine. The aim is 20 minutes.
 
 Derivative
 ~~~~~~~~~~

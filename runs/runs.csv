@@ -37,3 +37,5 @@ r31,final,33.9,0.0,12.1,0,0,12087.2,79439,34.0,12.1,69.8,ccd322d
 r32,final,29.0,0.0,12.9,0,0,12041.2,80073,29.0,12.9,69.2,7f9ea0c
 r33,final,33.9,0.0,12.1,0,0,12087.2,79439,34.0,12.1,69.8,7f9ea0c
 r34,bench,,,,,,,,,,,40b3ccc
+r35,final,13.0,0.0,13.0,0,0,,,,,,b9ad972
+r36,final,17.4,0.0,12.6,0,0,12084.7,,23.0,12.3,69.1,d2845f7

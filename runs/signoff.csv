@@ -37,19 +37,19 @@ schorl_ofe-r14,bench_job_end_ns,123757
 schorl_ofe-r14,bench_job_start_ns,1622
 schorl_ofe-r14,bench_job_tile_cycles,2232
 schorl_ofe-r14,bench_tile_cycles,2050
-schorl_ofe-r14,cell_area_um2,12041.2
+schorl_ofe-r14,cell_area_um2,12073.5
 schorl_ofe-r14,core_area_um2,40938.2
 schorl_ofe-r14,die_area_um2,42851.6
-schorl_ofe-r14,excepted_endpoints,4300
+schorl_ofe-r14,excepted_endpoints,4320
 schorl_ofe-r14,exceptions,9
-schorl_ofe-r14,hold_slack_ns,0.01288
+schorl_ofe-r14,hold_slack_ns,0.012441
 schorl_ofe-r14,max_delays_ns,12.526
 schorl_ofe-r14,period_ns,0.842
-schorl_ofe-r14,power_mw,69.2284
-schorl_ofe-r14,setup_slack_ns,0.028985
-schorl_ofe-r14,synth_cells,66222
-schorl_ofe-r14,timed_endpoints,60254
-schorl_ofe-r14,wire_length_um,536626
+schorl_ofe-r14,power_mw,68.6871
+schorl_ofe-r14,setup_slack_ns,0.019989
+schorl_ofe-r14,synth_cells,66504
+schorl_ofe-r14,timed_endpoints,60255
+schorl_ofe-r14,wire_length_um,528888
 schorl_ofe_compact,bench_job_end_ns,123757
 schorl_ofe_compact,bench_job_start_ns,1622
 schorl_ofe_compact,bench_job_tile_cycles,2232
@@ -71,16 +71,16 @@ schorl_ofe_compact-r14,bench_job_end_ns,123757
 schorl_ofe_compact-r14,bench_job_start_ns,1622
 schorl_ofe_compact-r14,bench_job_tile_cycles,2232
 schorl_ofe_compact-r14,bench_tile_cycles,2050
-schorl_ofe_compact-r14,cell_area_um2,12087.2
+schorl_ofe_compact-r14,cell_area_um2,12084.7
 schorl_ofe_compact-r14,core_area_um2,33787.4
 schorl_ofe_compact-r14,die_area_um2,35527.8
-schorl_ofe_compact-r14,excepted_endpoints,4318
+schorl_ofe_compact-r14,excepted_endpoints,4320
 schorl_ofe_compact-r14,exceptions,9
-schorl_ofe_compact-r14,hold_slack_ns,0.012124
+schorl_ofe_compact-r14,hold_slack_ns,0.012278
 schorl_ofe_compact-r14,max_delays_ns,12.526
 schorl_ofe_compact-r14,period_ns,0.842
-schorl_ofe_compact-r14,power_mw,69.7752
-schorl_ofe_compact-r14,setup_slack_ns,0.033962
-schorl_ofe_compact-r14,synth_cells,66222
-schorl_ofe_compact-r14,timed_endpoints,60251
-schorl_ofe_compact-r14,wire_length_um,537929
+schorl_ofe_compact-r14,power_mw,69.1218
+schorl_ofe_compact-r14,setup_slack_ns,0.023002
+schorl_ofe_compact-r14,synth_cells,66504
+schorl_ofe_compact-r14,timed_endpoints,60255
+schorl_ofe_compact-r14,wire_length_um,542365
