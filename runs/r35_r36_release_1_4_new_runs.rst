@@ -26,7 +26,8 @@ before the slew margin. Electrical passed (13 of 13) and gatesim passed (24 of 2
 power 69.1 mW (estimate), 66,504 synthesized cells, faults 19 of 19, mutants passed with six survivors listed. The
 project's checks after the sign-off command were stopped before they ran. The new views were committed
 (``make r14-compact-release-views``), and ``signoff run signoff/schorl_ofe_compact_r14.toml --only
-rebuilt,frozen`` was started on them; a whole sign-off of the derivative was not run again.
+rebuilt,frozen`` then passed on them (rebuilt 4 of 4, frozen 4 of 4; SIGNOFF PARTIAL, as for any partial run).
+A whole sign-off of the derivative was not run again.
 
 Run r35 (block, ``make r14-signoff THREADS=4 SIGNOFF_JOBS=3 SIGNOFF_ARGS=--record`` at commit b9ad972, whose layout
 and views equal those of d2845f7): the flow's ECO ended with setup +13.0 ps and hold +13.0 ps at the flow's
