@@ -38,8 +38,13 @@ THREADS=4`` sign them off with the project's checks, and ``make r14-release-view
 r14-compact-release-views`` copy the views into ``views/release_1_4/block`` and ``views/release_1_4/compact``.
 
 Release 1.4's bench runs the ``stop_sweep`` scenario in bench run ``stop_reset`` and adds tests of each fixed path
-(R59 to R63); six deliberate defects undo the fixes one by one. The record runs r35 (block) and r36 (compact
-derivative), at commit b9ad972, are given in the record of runs r35 and r36. Release 1.4 is not signed off: no run of either layout has yet ended in ``SIGNOFF PASS``.
+(R59 to R63); six deliberate defects undo the fixes one by one. The first record runs of the new layouts, r35 (block)
+and r36 (compact derivative), found two faults of the flow and the bench and are given in the record of runs r35 and
+r36. Release 1.4 is signed off by the record runs r37 and r38 and the release runs r39 and r40, all at commit
+c1e16df (the record of runs r37 to r40). The release runs, ``make r14-signoff THREADS=4 SIGNOFF_JOBS=6
+SIGNOFF_ARGS=--release`` and ``make r14-compact-signoff`` with the same settings in a clean clone, rebuilt both
+layouts equal to the record runs' and ended in ``SIGNOFF PASS`` with 32 checks passed each (record and lock among
+them) and nothing pending. Every project check of the routed layouts passed in all four runs.
 
 .. list-table::
    :header-rows: 1
@@ -47,36 +52,45 @@ derivative), at commit b9ad972, are given in the record of runs r35 and r36. Rel
    * - Figure
      - Block
      - Compact derivative
-   * - Record run and commit
-     - r35, b9ad972
-     - r36, d2845f7
-   * - Sign-off result and checks passed
-     - not read: run r35 had not ended when these notes were written
-     - ``SIGNOFF FAIL``: every check passed but rebuilt, whose committed Liberty views were those of the run before; with the new views committed, rebuilt and frozen passed in a run of their own
+   * - Record run, release run and commit
+     - r37, r39; c1e16df
+     - r38, r40; c1e16df
+   * - Sign-off result
+     - record run: ``SIGNOFF PASS``, 31 checks passed, not applicable antenna (the kit has none), levels and record
+       (written); release run: ``SIGNOFF PASS``, 32 checks passed, not applicable antenna and levels
+     - the same
    * - Frozen check: ports, pins and outline of release 1.3's layout of the same die
-     - not read: run r35 had not ended when these notes were written
+     - passed (4 of 4)
      - passed (4 of 4)
    * - Setup and hold, func and shift, SS, TT and FF, 5% OCV
-     - flow: setup +13.0 ps, hold +13.0 ps; sign-off not read: run r35 had not ended when these notes were written
-     - setup +23.0 ps, hold +12.3 ps (estimate where a path meets a macro)
+     - setup +20.0 ps, hold +12.4 ps (estimate where a path meets a macro); the flow's ECO +13.0 ps and +13.0 ps
+     - setup +23.0 ps, hold +12.3 ps (estimate where a path meets a macro); the flow's ECO +17.4 ps and +12.6 ps
    * - Power on the workload, typical corner
-     - not read: run r35 had not ended when these notes were written
+     - 68.7 mW (estimate)
      - 69.1 mW (estimate)
    * - Static IR drop, VDD and VSS
-     - not read: run r35 had not ended when these notes were written
-     - passed; figures not read
+     - 1.21%, 1.49% (estimate)
+     - 1.27%, 2.12% (estimate)
+   * - Utilization after routing; SLVT share
+     - 56.6%; 9.1%
+     - 68.7%; 11.0%
    * - Coverage of the RTL by the bench
-     - not read: run r35 had not ended when these notes were written
-     - passed; figures not read
+     - 99.6% of lines, 98.0% of branches
+     - 99.6% of lines, 98.0% of branches
    * - Mutants caught
-     - not read: run r35 had not ended when these notes were written
-     - passed; six survivors listed
+     - 28 of 30, 16 of 20 in control logic; six survivors, listed below
+     - the same
    * - Deliberate defects caught
-     - not read: run r35 had not ended when these notes were written
      - 19 of 19
-   * - Synthesized cells
-     - 66,504 (the same RTL)
-     - 66,504
+     - 19 of 19
+   * - Synthesized cells; routed functional and spare cells
+     - 66,504; 79,458 and 1,184
+     - 66,504; 79,739 and 1,120
+
+The six mutants that survive release 1.4's bench in both runs are bit 15 of ``CLAMP_COUNT``'s increment held at 0,
+the clock pin of the vote unit's column clock gate inverted, and in control logic the read request skid buffer's
+reset held off, the scheduler's load test ``sf_count > load_next`` held true, and the fetch unit's matches of
+``rq_tile_open`` and ``place_valid`` held true. No test was added for them in release 1.4.
 
 The integration notes for release 1.4 give what changes for the SoC and its software.
 
@@ -550,6 +564,15 @@ Release 1.4
   tester's clock passes, and an idle edge in functional mode after six or more idle cycles is not caught (R63).
 - Release 1.3's block and the derivative were rebuilt at head and matched their release checksums, but their own
   sign-off configurations were not run again at head.
+- Two of 30 mutants and four of 20 in control logic survive release 1.4's bench in runs r37 and r38, within the bars
+  of 85% and 70%. The survivors are bit 15 of ``CLAMP_COUNT``'s increment held at 0 (seen only in a job with 32,768
+  clamped patches or more), an inverted clock pin on the vote unit's column clock gate, the read request skid
+  buffer's reset held off, the scheduler's load test held true, and two of the fetch unit's case matches held true.
+  No test was written for them in release 1.4.
+- Release 1.4's block has setup +20.0 ps and hold +12.4 ps (r37, r39). The setup margin is below release 1.1's
+  +27.9 ps, which releases 1.2 and 1.3 kept as a fix on release 1.2's placement. Release 1.4's layouts are new runs of
+  the flow, whose ECO ended at +13.0 ps at the flow's corners, and no run tried to regain the margin. The
+  specification's limit is 0 ps. The derivative's setup fell from +34.0 ps (r28) to +23.0 ps in the same way.
 - CI's four lanes passed 28 of 28 steps in a dry run on a clean clone of commit d7de88e, in 26 min 7 s, while the
   two record sign-offs ran beside it. Release 1.4's function run bounds it (25 min 42 s), since its mutants now run
   the new scenarios, and no dry run was timed on an idle machine. The aim is 20 minutes.

@@ -11,7 +11,7 @@ Record runs r37 and r38
 ``make r14-src`` first, then ``make r14-signoff THREADS=4 SIGNOFF_JOBS=3 SIGNOFF_ARGS=--record`` (r37, block) and,
 a minute later, ``make r14-compact-signoff`` with the same settings (r38, compact derivative), side by side. Each
 built release 1.3's layout of its die from synthesis on the way (the frozen check's reference), and both base checks
-passed. Both makes ended without an error, about 115 minutes after they started.
+passed. Both makes ended without an error, about 110 minutes after they started.
 
 The flows' ECOs ended as in r35 and r36: setup +13.0 ps and hold +13.0 ps for the block, setup +17.4 ps and hold
 +12.6 ps for the derivative, at the flow's corners. The 17 figures that each record run wrote to ``runs/signoff.csv``
@@ -80,3 +80,38 @@ fetch unit's case matches. The release notes list them.
 The global router ended each routing stage with gcell edges over their adjusted capacity (block: 92 edges by 95
 tracks at first, 99 by 104 after the repairs; derivative: 390 by 433, then 367 by 409), every one with free tracks
 left; the detailed router ended with no violation in both layouts. This was read, not changed.
+
+Release runs r39 and r40
+------------------------
+
+The release runs were made in one clean clone of commit c1e16df, beside the project's locked copies, with an empty
+build folder and an empty ``HOME``: ``make r14-src`` first, then ``make r14-signoff THREADS=4 SIGNOFF_JOBS=6
+SIGNOFF_ARGS=--release`` (r39, block) and, a minute later, ``make r14-compact-signoff`` with the same settings (r40,
+compact derivative), side by side. Each rebuilt its layout from synthesis, and release 1.3's layout of its die on the
+way. Both makes ended without an error, after 67 and 65 minutes.
+
+Both layouts came out equal to those of r37 and r38: their final DEF and netlist have the same SHA-256 as in the table
+above. Release 1.2's base check passed in the clone (``build/flow/final.def: OK``, ``final.v: OK``), and after the
+runs ``sha256sum -c`` on ``eco/release_1_4/release_1_3.sha256`` and ``eco/release_1_4/compact.sha256`` passed on the
+clone's builds of release 1.3's block and of the derivative. The sign-off reports' summaries::
+
+  r39  PASS  rebuilt      4 of 4 items passed
+       PASS  lock         2 of 2 items passed
+       PASS  frozen       4 of 4 items passed
+       PASS  faults       19 of 19 items passed
+       PASS  record       19 of 19 items passed
+       SIGNOFF PASS schorl_ofe-r14: 32 passed; not applicable: antenna, levels
+  r40  PASS  rebuilt      4 of 4 items passed
+       PASS  lock         2 of 2 items passed
+       PASS  frozen       4 of 4 items passed
+       PASS  faults       19 of 19 items passed
+       PASS  record       19 of 19 items passed
+       SIGNOFF PASS schorl_ofe_compact-r14: 32 passed; not applicable: antenna, levels
+
+Both reports mark the run as a release run with nothing pending. Their figures equal r37's and r38's: setup +20.0 ps,
+hold +12.4 ps and 68.7 mW for the block, setup +23.0 ps, hold +12.3 ps and 69.1 mW for the derivative, 66,504
+synthesized cells, 99.6% of lines and 98.0% of branches covered, and 28 of 30 mutants caught in both. The project's
+checks of each routed layout passed in the same runs, the same checks as in r37 and r38.
+
+Not run: the sign-off configurations of release 1.3 and of the derivative at head, whose layouts were only rebuilt
+and compared with their checksums.

@@ -41,3 +41,5 @@ r35,final,13.0,0.0,13.0,0,0,,,,,,b9ad972
 r36,final,17.4,0.0,12.6,0,0,12084.7,,23.0,12.3,69.1,d2845f7
 r37,final,13.0,0.0,13.0,0,0,12073.5,80642,20.0,12.4,68.7,c1e16df
 r38,final,17.4,0.0,12.6,0,0,12084.7,80859,23.0,12.3,69.1,c1e16df
+r39,final,13.0,0.0,13.0,0,0,12073.5,80642,20.0,12.4,68.7,c1e16df
+r40,final,17.4,0.0,12.6,0,0,12084.7,80859,23.0,12.3,69.1,c1e16df
