@@ -573,9 +573,9 @@ Release 1.4
   +27.9 ps, which releases 1.2 and 1.3 kept as a fix on release 1.2's placement. Release 1.4's layouts are new runs of
   the flow, whose ECO ended at +13.0 ps at the flow's corners, and no run tried to regain the margin. The
   specification's limit is 0 ps. The derivative's setup fell from +34.0 ps (r28) to +23.0 ps in the same way.
-- CI's four lanes passed 28 of 28 steps in a dry run on a clean clone of commit d7de88e, in 26 min 7 s, while the
-  two record sign-offs ran beside it. Release 1.4's function run bounds it (25 min 42 s), since its mutants now run
-  the new scenarios, and no dry run was timed on an idle machine. The aim is 20 minutes.
+- CI's four lanes passed 28 of 28 steps in a dry run on a clean clone of commit 913a7c2, in 11 min 37 s on an
+  otherwise idle machine. Release 1.4's function run bounds it (11 min 28 s), since its mutants run the new scenarios.
+  An earlier dry run, of commit d7de88e beside two record sign-offs, took 26 min 7 s, over the aim of 20 minutes.
 
 Derivative
 ~~~~~~~~~~
